@@ -169,12 +169,13 @@ against test_clk0.
 
 The block takes its supply from bumps over its own outline, on a 50 um pitch,
 with VDD and VSS alternating in a checkerboard. The first bump centre lies
-26.08 um from the die's south and west edges. Under every bump row runs a pair of 1.6 um M8 straps and under
-every column a pair of M9 straps, the VDD strap 4 um before the bump centre
-and the VSS strap 4 um after it, so each bump lands on a strap of its own
-net. The M9 straps are the block's supply pins. Below them the top's grid
-runs on M7 and the partitions' on M6 (Javari-TSE Specification, section
-10.2).
+26.08 um from the die's south and west edges. M8 and M9 carry 1.6 um straps on
+a 10 um pitch, a VDD strap 2.5 um before each bump centre and a VSS strap
+2.5 um after it, so that every bump lands on two straps of its own net under
+a 16 um pad. The bumps of the row 226.08 um from the south edge would cross
+the north edge and are left out. The M9 straps are the block's supply pins.
+Below them the top's grid runs on M7 and the partitions' on M6 (Javari-TSE
+Specification, section 10.2).
 
 The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4% at
 the workload's power. The block uses all of it, 2.0% in the top and 0.4% in

@@ -111,9 +111,9 @@ reason = "answer fields held stable while hs_ack is high, read by the ring side 
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["scan_in", "scan_lockup_*"]
+from   = ["scan_in"]
 to     = ["u_part*.scan_in"]
-reason = "scan data into the partitions' chains, whose scan inputs are deselected while scan_en is low"
+reason = "scan data from the scan ports into the chains of u_part2 and u_part3, whose scan inputs are deselected while scan_en is low; the lockup latches of u_part0 and u_part1 share the clock of the partition's own registers"
 
 # ----------------------------------------------------------------------------
 #  Scan
@@ -124,62 +124,104 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between the top's test phase and a partition's"
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are added after placement; the RTL ties scan_out low"
+reason = "scan flops, chains and lockup latches are added after placement, so the stitch drives the scan_in pins of u_part0 and u_part1 from lockup latches; the RTL ties scan_out low, and a partition reads scan_in only while scan_en is high"
 
 # ----------------------------------------------------------------------------
 #  Power
 # ----------------------------------------------------------------------------
-# Each bump feeds the M9 strap of its own net under its pad, at four points
-# 4 um apart. Bumps sit on a 50 um pitch from (25.28, 25.28), VDD and VSS in
-# a checkerboard, between the VSS strap 4 um west of their centre and the
-# VDD strap 4 um east.
+# Each bump feeds the two M9 straps of its own net under its 16 um pad, at
+# four points 4 um apart on each. Bump centres lie on a 50 um pitch from
+# (26.08, 26.08), VDD and VSS in a checkerboard. The straps lie on a 10 um
+# pitch, VDD 2.5 um west of a bump centre and 7.5 um east of it, VSS 2.5 um
+# east and 7.5 um west. The row at 226.08 um is left out, because its pads
+# would cross the die's north edge at 232.47 um.
 [power]
 mode     = "func"
 workload = "test=workload"
 sources.VDD = [
-    ["M9",  29.28,  19.28], ["M9",  29.28,  23.28], ["M9",  29.28,  27.28], ["M9",  29.28,  31.28],
-    ["M9",  29.28, 119.28], ["M9",  29.28, 123.28], ["M9",  29.28, 127.28], ["M9",  29.28, 131.28],
-    ["M9",  79.28,  69.28], ["M9",  79.28,  73.28], ["M9",  79.28,  77.28], ["M9",  79.28,  81.28],
-    ["M9",  79.28, 169.28], ["M9",  79.28, 173.28], ["M9",  79.28, 177.28], ["M9",  79.28, 181.28],
-    ["M9", 129.28,  19.28], ["M9", 129.28,  23.28], ["M9", 129.28,  27.28], ["M9", 129.28,  31.28],
-    ["M9", 129.28, 119.28], ["M9", 129.28, 123.28], ["M9", 129.28, 127.28], ["M9", 129.28, 131.28],
-    ["M9", 179.28,  69.28], ["M9", 179.28,  73.28], ["M9", 179.28,  77.28], ["M9", 179.28,  81.28],
-    ["M9", 179.28, 169.28], ["M9", 179.28, 173.28], ["M9", 179.28, 177.28], ["M9", 179.28, 181.28],
-    ["M9", 229.28,  19.28], ["M9", 229.28,  23.28], ["M9", 229.28,  27.28], ["M9", 229.28,  31.28],
-    ["M9", 229.28, 119.28], ["M9", 229.28, 123.28], ["M9", 229.28, 127.28], ["M9", 229.28, 131.28],
-    ["M9", 279.28,  69.28], ["M9", 279.28,  73.28], ["M9", 279.28,  77.28], ["M9", 279.28,  81.28],
-    ["M9", 279.28, 169.28], ["M9", 279.28, 173.28], ["M9", 279.28, 177.28], ["M9", 279.28, 181.28],
-    ["M9", 329.28,  19.28], ["M9", 329.28,  23.28], ["M9", 329.28,  27.28], ["M9", 329.28,  31.28],
-    ["M9", 329.28, 119.28], ["M9", 329.28, 123.28], ["M9", 329.28, 127.28], ["M9", 329.28, 131.28],
-    ["M9", 379.28,  69.28], ["M9", 379.28,  73.28], ["M9", 379.28,  77.28], ["M9", 379.28,  81.28],
-    ["M9", 379.28, 169.28], ["M9", 379.28, 173.28], ["M9", 379.28, 177.28], ["M9", 379.28, 181.28],
-    ["M9", 429.28,  19.28], ["M9", 429.28,  23.28], ["M9", 429.28,  27.28], ["M9", 429.28,  31.28],
-    ["M9", 429.28, 119.28], ["M9", 429.28, 123.28], ["M9", 429.28, 127.28], ["M9", 429.28, 131.28],
-    ["M9", 479.28,  69.28], ["M9", 479.28,  73.28], ["M9", 479.28,  77.28], ["M9", 479.28,  81.28],
-    ["M9", 479.28, 169.28], ["M9", 479.28, 173.28], ["M9", 479.28, 177.28], ["M9", 479.28, 181.28],
+    ["M9",  23.58,  20.08], ["M9",  23.58,  24.08], ["M9",  23.58,  28.08], ["M9",  23.58,  32.08],
+    ["M9",  33.58,  20.08], ["M9",  33.58,  24.08], ["M9",  33.58,  28.08], ["M9",  33.58,  32.08],
+    ["M9",  23.58, 120.08], ["M9",  23.58, 124.08], ["M9",  23.58, 128.08], ["M9",  23.58, 132.08],
+    ["M9",  33.58, 120.08], ["M9",  33.58, 124.08], ["M9",  33.58, 128.08], ["M9",  33.58, 132.08],
+    ["M9",  73.58,  70.08], ["M9",  73.58,  74.08], ["M9",  73.58,  78.08], ["M9",  73.58,  82.08],
+    ["M9",  83.58,  70.08], ["M9",  83.58,  74.08], ["M9",  83.58,  78.08], ["M9",  83.58,  82.08],
+    ["M9",  73.58, 170.08], ["M9",  73.58, 174.08], ["M9",  73.58, 178.08], ["M9",  73.58, 182.08],
+    ["M9",  83.58, 170.08], ["M9",  83.58, 174.08], ["M9",  83.58, 178.08], ["M9",  83.58, 182.08],
+    ["M9", 123.58,  20.08], ["M9", 123.58,  24.08], ["M9", 123.58,  28.08], ["M9", 123.58,  32.08],
+    ["M9", 133.58,  20.08], ["M9", 133.58,  24.08], ["M9", 133.58,  28.08], ["M9", 133.58,  32.08],
+    ["M9", 123.58, 120.08], ["M9", 123.58, 124.08], ["M9", 123.58, 128.08], ["M9", 123.58, 132.08],
+    ["M9", 133.58, 120.08], ["M9", 133.58, 124.08], ["M9", 133.58, 128.08], ["M9", 133.58, 132.08],
+    ["M9", 173.58,  70.08], ["M9", 173.58,  74.08], ["M9", 173.58,  78.08], ["M9", 173.58,  82.08],
+    ["M9", 183.58,  70.08], ["M9", 183.58,  74.08], ["M9", 183.58,  78.08], ["M9", 183.58,  82.08],
+    ["M9", 173.58, 170.08], ["M9", 173.58, 174.08], ["M9", 173.58, 178.08], ["M9", 173.58, 182.08],
+    ["M9", 183.58, 170.08], ["M9", 183.58, 174.08], ["M9", 183.58, 178.08], ["M9", 183.58, 182.08],
+    ["M9", 223.58,  20.08], ["M9", 223.58,  24.08], ["M9", 223.58,  28.08], ["M9", 223.58,  32.08],
+    ["M9", 233.58,  20.08], ["M9", 233.58,  24.08], ["M9", 233.58,  28.08], ["M9", 233.58,  32.08],
+    ["M9", 223.58, 120.08], ["M9", 223.58, 124.08], ["M9", 223.58, 128.08], ["M9", 223.58, 132.08],
+    ["M9", 233.58, 120.08], ["M9", 233.58, 124.08], ["M9", 233.58, 128.08], ["M9", 233.58, 132.08],
+    ["M9", 273.58,  70.08], ["M9", 273.58,  74.08], ["M9", 273.58,  78.08], ["M9", 273.58,  82.08],
+    ["M9", 283.58,  70.08], ["M9", 283.58,  74.08], ["M9", 283.58,  78.08], ["M9", 283.58,  82.08],
+    ["M9", 273.58, 170.08], ["M9", 273.58, 174.08], ["M9", 273.58, 178.08], ["M9", 273.58, 182.08],
+    ["M9", 283.58, 170.08], ["M9", 283.58, 174.08], ["M9", 283.58, 178.08], ["M9", 283.58, 182.08],
+    ["M9", 323.58,  20.08], ["M9", 323.58,  24.08], ["M9", 323.58,  28.08], ["M9", 323.58,  32.08],
+    ["M9", 333.58,  20.08], ["M9", 333.58,  24.08], ["M9", 333.58,  28.08], ["M9", 333.58,  32.08],
+    ["M9", 323.58, 120.08], ["M9", 323.58, 124.08], ["M9", 323.58, 128.08], ["M9", 323.58, 132.08],
+    ["M9", 333.58, 120.08], ["M9", 333.58, 124.08], ["M9", 333.58, 128.08], ["M9", 333.58, 132.08],
+    ["M9", 373.58,  70.08], ["M9", 373.58,  74.08], ["M9", 373.58,  78.08], ["M9", 373.58,  82.08],
+    ["M9", 383.58,  70.08], ["M9", 383.58,  74.08], ["M9", 383.58,  78.08], ["M9", 383.58,  82.08],
+    ["M9", 373.58, 170.08], ["M9", 373.58, 174.08], ["M9", 373.58, 178.08], ["M9", 373.58, 182.08],
+    ["M9", 383.58, 170.08], ["M9", 383.58, 174.08], ["M9", 383.58, 178.08], ["M9", 383.58, 182.08],
+    ["M9", 423.58,  20.08], ["M9", 423.58,  24.08], ["M9", 423.58,  28.08], ["M9", 423.58,  32.08],
+    ["M9", 433.58,  20.08], ["M9", 433.58,  24.08], ["M9", 433.58,  28.08], ["M9", 433.58,  32.08],
+    ["M9", 423.58, 120.08], ["M9", 423.58, 124.08], ["M9", 423.58, 128.08], ["M9", 423.58, 132.08],
+    ["M9", 433.58, 120.08], ["M9", 433.58, 124.08], ["M9", 433.58, 128.08], ["M9", 433.58, 132.08],
+    ["M9", 473.58,  70.08], ["M9", 473.58,  74.08], ["M9", 473.58,  78.08], ["M9", 473.58,  82.08],
+    ["M9", 483.58,  70.08], ["M9", 483.58,  74.08], ["M9", 483.58,  78.08], ["M9", 483.58,  82.08],
+    ["M9", 473.58, 170.08], ["M9", 473.58, 174.08], ["M9", 473.58, 178.08], ["M9", 473.58, 182.08],
+    ["M9", 483.58, 170.08], ["M9", 483.58, 174.08], ["M9", 483.58, 178.08], ["M9", 483.58, 182.08],
 ]
 sources.VSS = [
-    ["M9",  21.28,  69.28], ["M9",  21.28,  73.28], ["M9",  21.28,  77.28], ["M9",  21.28,  81.28],
-    ["M9",  21.28, 169.28], ["M9",  21.28, 173.28], ["M9",  21.28, 177.28], ["M9",  21.28, 181.28],
-    ["M9",  71.28,  19.28], ["M9",  71.28,  23.28], ["M9",  71.28,  27.28], ["M9",  71.28,  31.28],
-    ["M9",  71.28, 119.28], ["M9",  71.28, 123.28], ["M9",  71.28, 127.28], ["M9",  71.28, 131.28],
-    ["M9", 121.28,  69.28], ["M9", 121.28,  73.28], ["M9", 121.28,  77.28], ["M9", 121.28,  81.28],
-    ["M9", 121.28, 169.28], ["M9", 121.28, 173.28], ["M9", 121.28, 177.28], ["M9", 121.28, 181.28],
-    ["M9", 171.28,  19.28], ["M9", 171.28,  23.28], ["M9", 171.28,  27.28], ["M9", 171.28,  31.28],
-    ["M9", 171.28, 119.28], ["M9", 171.28, 123.28], ["M9", 171.28, 127.28], ["M9", 171.28, 131.28],
-    ["M9", 221.28,  69.28], ["M9", 221.28,  73.28], ["M9", 221.28,  77.28], ["M9", 221.28,  81.28],
-    ["M9", 221.28, 169.28], ["M9", 221.28, 173.28], ["M9", 221.28, 177.28], ["M9", 221.28, 181.28],
-    ["M9", 271.28,  19.28], ["M9", 271.28,  23.28], ["M9", 271.28,  27.28], ["M9", 271.28,  31.28],
-    ["M9", 271.28, 119.28], ["M9", 271.28, 123.28], ["M9", 271.28, 127.28], ["M9", 271.28, 131.28],
-    ["M9", 321.28,  69.28], ["M9", 321.28,  73.28], ["M9", 321.28,  77.28], ["M9", 321.28,  81.28],
-    ["M9", 321.28, 169.28], ["M9", 321.28, 173.28], ["M9", 321.28, 177.28], ["M9", 321.28, 181.28],
-    ["M9", 371.28,  19.28], ["M9", 371.28,  23.28], ["M9", 371.28,  27.28], ["M9", 371.28,  31.28],
-    ["M9", 371.28, 119.28], ["M9", 371.28, 123.28], ["M9", 371.28, 127.28], ["M9", 371.28, 131.28],
-    ["M9", 421.28,  69.28], ["M9", 421.28,  73.28], ["M9", 421.28,  77.28], ["M9", 421.28,  81.28],
-    ["M9", 421.28, 169.28], ["M9", 421.28, 173.28], ["M9", 421.28, 177.28], ["M9", 421.28, 181.28],
-    ["M9", 471.28,  19.28], ["M9", 471.28,  23.28], ["M9", 471.28,  27.28], ["M9", 471.28,  31.28],
-    ["M9", 471.28, 119.28], ["M9", 471.28, 123.28], ["M9", 471.28, 127.28], ["M9", 471.28, 131.28],
+    ["M9",  18.58,  70.08], ["M9",  18.58,  74.08], ["M9",  18.58,  78.08], ["M9",  18.58,  82.08],
+    ["M9",  28.58,  70.08], ["M9",  28.58,  74.08], ["M9",  28.58,  78.08], ["M9",  28.58,  82.08],
+    ["M9",  18.58, 170.08], ["M9",  18.58, 174.08], ["M9",  18.58, 178.08], ["M9",  18.58, 182.08],
+    ["M9",  28.58, 170.08], ["M9",  28.58, 174.08], ["M9",  28.58, 178.08], ["M9",  28.58, 182.08],
+    ["M9",  68.58,  20.08], ["M9",  68.58,  24.08], ["M9",  68.58,  28.08], ["M9",  68.58,  32.08],
+    ["M9",  78.58,  20.08], ["M9",  78.58,  24.08], ["M9",  78.58,  28.08], ["M9",  78.58,  32.08],
+    ["M9",  68.58, 120.08], ["M9",  68.58, 124.08], ["M9",  68.58, 128.08], ["M9",  68.58, 132.08],
+    ["M9",  78.58, 120.08], ["M9",  78.58, 124.08], ["M9",  78.58, 128.08], ["M9",  78.58, 132.08],
+    ["M9", 118.58,  70.08], ["M9", 118.58,  74.08], ["M9", 118.58,  78.08], ["M9", 118.58,  82.08],
+    ["M9", 128.58,  70.08], ["M9", 128.58,  74.08], ["M9", 128.58,  78.08], ["M9", 128.58,  82.08],
+    ["M9", 118.58, 170.08], ["M9", 118.58, 174.08], ["M9", 118.58, 178.08], ["M9", 118.58, 182.08],
+    ["M9", 128.58, 170.08], ["M9", 128.58, 174.08], ["M9", 128.58, 178.08], ["M9", 128.58, 182.08],
+    ["M9", 168.58,  20.08], ["M9", 168.58,  24.08], ["M9", 168.58,  28.08], ["M9", 168.58,  32.08],
+    ["M9", 178.58,  20.08], ["M9", 178.58,  24.08], ["M9", 178.58,  28.08], ["M9", 178.58,  32.08],
+    ["M9", 168.58, 120.08], ["M9", 168.58, 124.08], ["M9", 168.58, 128.08], ["M9", 168.58, 132.08],
+    ["M9", 178.58, 120.08], ["M9", 178.58, 124.08], ["M9", 178.58, 128.08], ["M9", 178.58, 132.08],
+    ["M9", 218.58,  70.08], ["M9", 218.58,  74.08], ["M9", 218.58,  78.08], ["M9", 218.58,  82.08],
+    ["M9", 228.58,  70.08], ["M9", 228.58,  74.08], ["M9", 228.58,  78.08], ["M9", 228.58,  82.08],
+    ["M9", 218.58, 170.08], ["M9", 218.58, 174.08], ["M9", 218.58, 178.08], ["M9", 218.58, 182.08],
+    ["M9", 228.58, 170.08], ["M9", 228.58, 174.08], ["M9", 228.58, 178.08], ["M9", 228.58, 182.08],
+    ["M9", 268.58,  20.08], ["M9", 268.58,  24.08], ["M9", 268.58,  28.08], ["M9", 268.58,  32.08],
+    ["M9", 278.58,  20.08], ["M9", 278.58,  24.08], ["M9", 278.58,  28.08], ["M9", 278.58,  32.08],
+    ["M9", 268.58, 120.08], ["M9", 268.58, 124.08], ["M9", 268.58, 128.08], ["M9", 268.58, 132.08],
+    ["M9", 278.58, 120.08], ["M9", 278.58, 124.08], ["M9", 278.58, 128.08], ["M9", 278.58, 132.08],
+    ["M9", 318.58,  70.08], ["M9", 318.58,  74.08], ["M9", 318.58,  78.08], ["M9", 318.58,  82.08],
+    ["M9", 328.58,  70.08], ["M9", 328.58,  74.08], ["M9", 328.58,  78.08], ["M9", 328.58,  82.08],
+    ["M9", 318.58, 170.08], ["M9", 318.58, 174.08], ["M9", 318.58, 178.08], ["M9", 318.58, 182.08],
+    ["M9", 328.58, 170.08], ["M9", 328.58, 174.08], ["M9", 328.58, 178.08], ["M9", 328.58, 182.08],
+    ["M9", 368.58,  20.08], ["M9", 368.58,  24.08], ["M9", 368.58,  28.08], ["M9", 368.58,  32.08],
+    ["M9", 378.58,  20.08], ["M9", 378.58,  24.08], ["M9", 378.58,  28.08], ["M9", 378.58,  32.08],
+    ["M9", 368.58, 120.08], ["M9", 368.58, 124.08], ["M9", 368.58, 128.08], ["M9", 368.58, 132.08],
+    ["M9", 378.58, 120.08], ["M9", 378.58, 124.08], ["M9", 378.58, 128.08], ["M9", 378.58, 132.08],
+    ["M9", 418.58,  70.08], ["M9", 418.58,  74.08], ["M9", 418.58,  78.08], ["M9", 418.58,  82.08],
+    ["M9", 428.58,  70.08], ["M9", 428.58,  74.08], ["M9", 428.58,  78.08], ["M9", 428.58,  82.08],
+    ["M9", 418.58, 170.08], ["M9", 418.58, 174.08], ["M9", 418.58, 178.08], ["M9", 418.58, 182.08],
+    ["M9", 428.58, 170.08], ["M9", 428.58, 174.08], ["M9", 428.58, 178.08], ["M9", 428.58, 182.08],
+    ["M9", 468.58,  20.08], ["M9", 468.58,  24.08], ["M9", 468.58,  28.08], ["M9", 468.58,  32.08],
+    ["M9", 478.58,  20.08], ["M9", 478.58,  24.08], ["M9", 478.58,  28.08], ["M9", 478.58,  32.08],
+    ["M9", 468.58, 120.08], ["M9", 468.58, 124.08], ["M9", 468.58, 128.08], ["M9", 468.58, 132.08],
+    ["M9", 478.58, 120.08], ["M9", 478.58, 124.08], ["M9", 478.58, 128.08], ["M9", 478.58, 132.08],
 ]

@@ -17,8 +17,9 @@ set site_width 0.054
 set row_height 0.270
 
 # M5 straps of the cell grid (pdn.tcl): pairs of 0.12 um straps 0.192 um
-# apart on a 5.4 um pitch, the first centred 0.3 um from the core edge
-set strap_pitch 5.4
+# apart on a 2.7 um pitch in the partition and 5.4 um at the top, the first
+# centred 0.3 um from the core edge
+set strap_pitch [expr {$::env(DESIGN_NAME) eq "tse_part" ? 2.7 : 5.4}]
 set strap_offset 0.300
 set strap_step 0.192
 set strap_width 0.12

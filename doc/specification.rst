@@ -698,6 +698,14 @@ other. If a scan netlist gives a partition chain more than 1,450 flops, the
 chain count goes up. The first one gave 11,906 flops a partition, which is
 1,489 a chain with eight chains, so the count was raised to nine.
 
+Chains are stitched by placed location. A partition chain is a column of
+the core, climbed on its west half and descended on its east half. A top
+segment is a strip of the top's flops by x position, given to the chain whose
+lockup latch stands nearest it, and walked from that latch to the nearest
+flop each time. Both levels keep the flops of one clock branch (a clock gate,
+the port registers' own tree or a clock root) together, because a scan link
+between two branches needs hold buffers for their skew.
+
 Each top chain crosses a phase once, at a lockup latch placed at the top
 level, so the top holds 36 lockup latches. The segment comes first in the
 chains through ``u_part0`` and ``u_part1`` and last in the chains through
@@ -930,15 +938,23 @@ figures above enter through the limits.
 ---------
 
 Bumps sit on a 50 um pitch across the outline, with VDD and VSS alternating in
-a checkerboard, and feed M9 and M8 straps. Every bump row has a pair of 1.6 um
-M8 straps under it and every bump column a pair of M9 straps, the VDD strap
-4 um before the bump centre and the VSS strap 4 um after it, so each bump
-lands on a strap of its own net. The top's grid continues on M7, which crosses
-each partition's M6 straps, and those straps are the partition's supply pins.
-The M7 pitch is a tenth of the partition step (partition width and channel),
-so the four instances see the same M7 straps over their M6 pins.
-The sign-off IR check feeds each bump as the points on the M9 straps under its
-pad.
+a checkerboard, and feed M9 and M8 straps. Both layers carry 1.6 um straps on
+a 10 um pitch, VDD and VSS alternating 5 um apart, with a VDD strap 2.5 um
+before each bump centre and a VSS strap 2.5 um after it, so that every bump
+lands on two straps of its own net. M8 and M9 have the same sheet resistance
+as the lower layers at sign-off, so a single pair under each bump row and
+column dropped 4.1% of the supply in the first analysis. The top's grid
+continues on M7, which crosses each partition's M6 straps, and those straps
+are the partition's supply pins. The M7 pitch is a tenth of the partition step
+(partition width and channel), so the four instances see the same M7 straps
+over their M6 pins. The sign-off IR check feeds each bump as the points on
+the M9 straps under its 16 um pad.
+
+Inside a partition the M6 straps lie on a 5.4 um pitch and the M5 straps on
+half of it. The cell rails are 18 nm wide on M1 and M2, so a rail carries the
+current of a large clock buffer only a few microns to the next M5 via. A row
+that ends at a macro halo also gets an M5 pair just inside its end, since the
+SRAM clock buffers sit there, beside the macros' clock pins.
 
 10.3 IR drop split
 ------------------

@@ -64,18 +64,82 @@ proc clock_root {inst} {
     return [$net getName]
 }
 
-# Registers of one domain stay together in a chain, so that a chain
-# crosses between the clock trees of two domains at most once in shift.
+# The clock gate that clocks a register, or its clock root. Registers at the
+# ports count as a branch of their own, since they get a tree of their own.
+source $::env(SCRIPTS_DIR)/clock_reports.tcl
+set port_registers {}
+if {$::env(PORT_CLOCK_TREE)} {
+    foreach pin [port_register_pins] {
+        dict set port_registers [file dirname $pin] 1
+    }
+}
+
+proc clock_branch {inst} {
+    global port_registers
+    if {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
+        return port
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set source [$driver getInst]
+        if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            return [$source getName]
+        }
+    }
+    return [$net getName]
+}
+
+# Registers of one clock branch stay together in a chain, so that a chain
+# crosses between the trees of two domains at most once in shift, and
+# between two clock gates, whose skew then needs hold buffers, rarely.
 proc domain_order {insts} {
     set ordered {}
-    set roots {}
+    set branches {}
     foreach inst $insts {
-        dict lappend roots [clock_root $inst] $inst
+        dict lappend branches [list [clock_root $inst] [clock_branch $inst]] $inst
     }
-    dict for {root members} $roots {
+    dict for {branch members} $branches {
         lappend ordered {*}$members
     }
     return $ordered
+}
+
+# A walk from a point through the nearest register each time, which stays
+# in one clock branch until the branch is used up
+proc nearest_walk {insts x y} {
+    set branch_of {}
+    foreach inst $insts {
+        dict set branch_of $inst [list [clock_root $inst] [clock_branch $inst]]
+    }
+    set walk {}
+    set branch ""
+    while {[llength $insts]} {
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach inst $insts {
+            set same [expr {[dict get $branch_of $inst] eq $branch}]
+            lassign [location $inst] ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y) + ($same ? 0 : 1e6)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $insts $best]
+        set insts [lreplace $insts $best $best]
+        lappend walk $inst
+        set branch [dict get $branch_of $inst]
+        lassign [location $inst] x y
+    }
+    return $walk
 }
 
 # The first flop of a synchronizer must never end a chain, because the
@@ -266,6 +330,23 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
     }
     close $listing
 
+    # The strips of a partition's chains go to its chains in the order of
+    # the partition pins where their lockup latches stand, so that each
+    # segment lies under its latch.
+    set strip_of {}
+    for {set q 0} {$q < [llength $partitions]} {incr q} {
+        set part [$block findInst [lindex $partitions $q]]
+        set pin_name [expr {$q < 2 ? "scan_in" : "scan_out"}]
+        set order [lsort -real -index 1 [lmap j [lsearch -all [lrepeat $part_chains x] x] {
+            list $j [lindex [pin_location [$part findITerm "$pin_name\[$j\]"]] 0]
+        }]]
+        set strip [expr {$q * $part_chains}]
+        foreach entry $order {
+            dict set strip_of [expr {$q * $part_chains + [lindex $entry 0]}] $strip
+            incr strip
+        }
+    }
+
     set lengths {}
     for {set c 0} {$c < $chains} {incr c} {
         set q [expr {$c / $part_chains}]
@@ -273,13 +354,19 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
         set part [$block findInst [lindex $partitions $q]]
         set part_in [$part findITerm "scan_in\[$j\]"]
         set part_out_net [output_net $part "scan_out\[$j\]"]
-        set first [expr {$c * $total / $chains}]
-        set next [expr {($c + 1) * $total / $chains}]
+        set strip [dict get $strip_of $c]
+        set first [expr {$strip * $total / $chains}]
+        set next [expr {($strip + 1) * $total / $chains}]
         set segment [lrange $flops $first [expr {$next - 1}]]
+        # The latch stands under the partition's scan pin, and the segment
+        # is walked from there.
+        set pin_box [[$part findITerm [expr {$q < 2 ? "scan_in\[$j\]" : "scan_out\[$j\]"}]] getBBox]
+        set latch_x [expr {double([$pin_box xMin]) / $dbu}]
+        set latch_y [expr {double([[$part getBBox] yMin]) / $dbu - 4}]
         set input_net [[$block findBTerm "scan_in\[$c\]"] getNet]
 
         if {$q < 2} {
-            set segment [domain_order $segment]
+            set segment [lreverse [nearest_walk $segment $latch_x $latch_y]]
             set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$c"]
             [$latch findITerm CLK] connect [[[lindex $segment end] findITerm CLK] getNet]
             $part_in disconnect
@@ -289,7 +376,7 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
             set elements [concat [lmap inst $segment {$inst getName}] \
                                  [list "[$latch getName] DLLx1" "[$part getName] chain $j"]]
         } else {
-            set segment [keep_off_end [domain_order [lreverse $segment]]]
+            set segment [keep_off_end [nearest_walk $segment $latch_x $latch_y]]
             set latch [odb::dbInst_create $block [$db findMaster DHLx1_ASAP7_75t_R] "scan_lockup_$c"]
             [$latch findITerm CLK] connect [[$part findITerm test_clk] getNet]
             [$latch findITerm D] connect $part_out_net
@@ -300,9 +387,7 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
 
         # The latch starts beside the partition's scan pin, under its south
         # edge; detailed placement finds it a legal site.
-        set pin_box [$part_in getBBox]
-        set part_box [$part getBBox]
-        $latch setLocation [$pin_box xMin] [expr {[$part_box yMin] - 4 * $dbu}]
+        $latch setLocation [$pin_box xMin] [expr {[[$part getBBox] yMin] - 4 * $dbu}]
         $latch setPlacementStatus PLACED
 
         set length [expr {[llength $segment] + [dict get $part_lengths $j]}]

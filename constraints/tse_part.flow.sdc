@@ -8,6 +8,7 @@
 # all. Sign-off reads the three mode files instead.
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] flow_reference.tcl]
 
 # ----------------------------------------------------------------------------
 #  Clocks
@@ -49,24 +50,26 @@ foreach macro {fakeram_32x46 fakeram7_64x28 fakeram7_256x32} {
 # ----------------------------------------------------------------------------
 set core_inputs  [get_ports {rst_n score_en bcast_valid bcast_features bcast_weights}]
 set core_outputs [get_ports {partial_valid partial_sum maint_busy}]
-set core_clock   [at_mean_arrival clk]
+set core_clock_slow  [at_corner_mean clk slow]
+set core_clock_fast  [at_corner_mean clk fast]
 
-set_input_delay  {*}$core_clock -max 350 $core_inputs
-set_input_delay  {*}$core_clock -min 0   $core_inputs
-set_output_delay {*}$core_clock -max 300 $core_outputs
-set_output_delay {*}$core_clock -min 0   $core_outputs
+set_input_delay  {*}$core_clock_slow -max 350 $core_inputs
+set_input_delay  {*}$core_clock_fast -min 0   -add_delay $core_inputs
+set_output_delay {*}$core_clock_slow -max 300 $core_outputs
+set_output_delay {*}$core_clock_fast -min 0   -add_delay $core_outputs
 
 # ----------------------------------------------------------------------------
 #  Ring interface (ring_clk)
 # ----------------------------------------------------------------------------
 set ring_inputs  [get_ports {ring_rst_n ring_in_valid ring_in_data}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data}]
-set ring_clock   [at_mean_arrival ring_clk]
+set ring_clock_slow  [at_corner_mean ring_clk slow]
+set ring_clock_fast  [at_corner_mean ring_clk fast]
 
-set_input_delay  {*}$ring_clock -max 2000 $ring_inputs
-set_input_delay  {*}$ring_clock -min 0    $ring_inputs
-set_output_delay {*}$ring_clock -max 2000 $ring_outputs
-set_output_delay {*}$ring_clock -min 0    $ring_outputs
+set_input_delay  {*}$ring_clock_slow -max 2000 $ring_inputs
+set_input_delay  {*}$ring_clock_fast -min 0    -add_delay $ring_inputs
+set_output_delay {*}$ring_clock_slow -max 2000 $ring_outputs
+set_output_delay {*}$ring_clock_fast -min 0    -add_delay $ring_outputs
 
 # ----------------------------------------------------------------------------
 #  Tester interface (test_clk)
@@ -75,12 +78,13 @@ set tester_inputs  [get_ports {rst_n score_en bcast_valid bcast_features bcast_w
                                ring_rst_n ring_in_valid ring_in_data test_mode scan_en scan_in}]
 set tester_outputs [get_ports {partial_valid partial_sum maint_busy
                                ring_out_valid ring_out_data scan_out}]
-set tester_clock   [at_mean_arrival test_clk]
+set tester_clock_slow  [at_corner_mean test_clk slow]
+set tester_clock_fast  [at_corner_mean test_clk fast]
 
-set_input_delay  {*}$tester_clock -max 2000 -add_delay $tester_inputs
-set_input_delay  {*}$tester_clock -min 0    -add_delay $tester_inputs
-set_output_delay {*}$tester_clock -max 2000 -add_delay $tester_outputs
-set_output_delay {*}$tester_clock -min 0    -add_delay $tester_outputs
+set_input_delay  {*}$tester_clock_slow -max 2000 -add_delay $tester_inputs
+set_input_delay  {*}$tester_clock_fast -min 0    -add_delay $tester_inputs
+set_output_delay {*}$tester_clock_slow -max 2000 -add_delay $tester_outputs
+set_output_delay {*}$tester_clock_fast -min 0    -add_delay $tester_outputs
 
 # ----------------------------------------------------------------------------
 #  Static ports

@@ -9,6 +9,7 @@
 # mode files instead.
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] flow_reference.tcl]
 
 # ----------------------------------------------------------------------------
 #  Clocks
@@ -56,24 +57,26 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 # ----------------------------------------------------------------------------
 set event_inputs  [get_ports {ev_valid ev_instrument ev_tag ev_features}]
 set score_outputs [get_ports {sc_valid sc_tag sc_score}]
-set core_clock    [at_mean_arrival clk]
+set core_clock_slow   [at_corner_mean clk slow]
+set core_clock_fast   [at_corner_mean clk fast]
 
-set_input_delay  {*}$core_clock -max 300 $event_inputs
-set_input_delay  {*}$core_clock -min 0   $event_inputs
-set_output_delay {*}$core_clock -max 270 $score_outputs
-set_output_delay {*}$core_clock -min 0   $score_outputs
+set_input_delay  {*}$core_clock_slow -max 300 $event_inputs
+set_input_delay  {*}$core_clock_fast -min 0   -add_delay $event_inputs
+set_output_delay {*}$core_clock_slow -max 270 $score_outputs
+set_output_delay {*}$core_clock_fast -min 0   -add_delay $score_outputs
 
 # ----------------------------------------------------------------------------
 #  Ring interface (ring_clk)
 # ----------------------------------------------------------------------------
 set ring_inputs  [get_ports {ring_in_valid ring_in_data}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data}]
-set ring_clock   [at_mean_arrival ring_clk]
+set ring_clock_slow  [at_corner_mean ring_clk slow]
+set ring_clock_fast  [at_corner_mean ring_clk fast]
 
-set_input_delay  {*}$ring_clock -max 2000 $ring_inputs
-set_input_delay  {*}$ring_clock -min 0    $ring_inputs
-set_output_delay {*}$ring_clock -max 2000 $ring_outputs
-set_output_delay {*}$ring_clock -min 0    $ring_outputs
+set_input_delay  {*}$ring_clock_slow -max 2000 $ring_inputs
+set_input_delay  {*}$ring_clock_fast -min 0    -add_delay $ring_inputs
+set_output_delay {*}$ring_clock_slow -max 2000 $ring_outputs
+set_output_delay {*}$ring_clock_fast -min 0    -add_delay $ring_outputs
 
 # ----------------------------------------------------------------------------
 #  Tester interface (test_clk0)
@@ -81,12 +84,13 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 set tester_inputs  [get_ports {ev_valid ev_instrument ev_tag ev_features rst_n ring_rst_n
                                ring_in_valid ring_in_data scan_en scan_in}]
 set tester_outputs [get_ports {sc_valid sc_tag sc_score ring_out_valid ring_out_data scan_out}]
-set tester_clock   [at_mean_arrival test_clk0]
+set tester_clock_slow  [at_corner_mean test_clk0 slow]
+set tester_clock_fast  [at_corner_mean test_clk0 fast]
 
-set_input_delay  {*}$tester_clock -max 2000 -add_delay $tester_inputs
-set_input_delay  {*}$tester_clock -min 0    -add_delay $tester_inputs
-set_output_delay {*}$tester_clock -max 2000 -add_delay $tester_outputs
-set_output_delay {*}$tester_clock -min 0    -add_delay $tester_outputs
+set_input_delay  {*}$tester_clock_slow -max 2000 -add_delay $tester_inputs
+set_input_delay  {*}$tester_clock_fast -min 0    -add_delay $tester_inputs
+set_output_delay {*}$tester_clock_slow -max 2000 -add_delay $tester_outputs
+set_output_delay {*}$tester_clock_fast -min 0    -add_delay $tester_outputs
 
 # ----------------------------------------------------------------------------
 #  Static ports

@@ -146,9 +146,14 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/scripts/cts.tcl flow/s
 
 route: $(RESULTS_DIR)/final.odb
 
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_reports.tcl
+$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_reports.tcl
 	$(TIMING) $(PNR) $(SCRIPTS_DIR)/route.tcl > $(RESULTS_DIR)/logs/5_route.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/5_route.log; false)
+
+# The last slew and capacitance repairs, on the routed and filled database
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl
+	$(TIMING) $(PNR) $(SCRIPTS_DIR)/eco.tcl > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
+	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
 	cat $(RESULTS_DIR)/reports/final_wns.txt
 
 # ----------------------------------------------------------------------------

@@ -64,7 +64,14 @@ def main():
     if missing:
         failures.append(f"{len(missing)} nets have no wires, first {' '.join(missing[:5])}")
 
+    # The ECO stage routes again only where it repaired, and then its count
+    # is the last word.
     violations = router_violations(results / "logs" / "5_route.log")
+    eco_log = results / "logs" / "6_eco.log"
+    if not eco_log.exists():
+        raise ValueError(f"{eco_log}: missing")
+    if "Number of violations" in eco_log.read_text():
+        violations = router_violations(eco_log)
     if violations:
         failures.append(f"the router left {violations} violations")
 

@@ -57,21 +57,4 @@ save_stage 5_2_route
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-save_stage final
-
-# ----------------------------------------------------------------------------
-#  Final timing
-# ----------------------------------------------------------------------------
-flow_extract $platform/rcx_patterns.rules
-report_worst_slack -max > $reports/final_wns.txt
-report_worst_slack -min >> $reports/final_wns.txt
-report_tns >> $reports/final_wns.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/final_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-report_design_area > $reports/final_area.txt
-report_clock_ports $reports/final_clock_ports.txt
-report_hold_share $reports/final_hold_share.txt
+save_stage 5_3_fill

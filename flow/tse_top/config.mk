@@ -63,6 +63,6 @@ PORT_CLOCK       = clk
 PORT_CLOCK_PORTS = ev_* sc_*
 TEST_CLOCK       = test_clk0
 PORT_CLOCK_TREE  = 1
-HOLD_SLACK_MARGIN = 2
+HOLD_SLACK_MARGIN = 3
 FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 BLOCK_GDS        = $(PARTITION_DIR)/final.gds

@@ -1,0 +1,176 @@
+# ============================================================================
+#  eco.tcl   Slew, capacitance and setup repair on the routed level
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/read.tcl
+source $::env(SCRIPTS_DIR)/clock_reports.tcl
+
+read_db $::env(RESULTS_DIR)/5_3_fill.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+set platform $::env(PLATFORM_DIR)
+set reports $::env(RESULTS_DIR)/reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+#  Pins over their limits on the extracted wires
+# ----------------------------------------------------------------------------
+# The routed repair takes back a round that loses slack, and with it the
+# slew repairs of that round, so a few long nets can end over the limit.
+flow_extract $platform/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before.txt
+
+proc violating_pins {file} {
+    set pins {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    lsort -unique $pins
+}
+
+set pins [violating_pins $reports/eco_before.txt]
+puts "eco: [llength $pins] pins over a slew or capacitance limit"
+
+# The routed repair prices most nets quickly, so the full extraction can
+# find a setup miss of a fraction of a picosecond that it did not see.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco: worst setup slack %.2f ps" $setup_slack]
+
+# A net with a pin over its limit is split. Each load more than 40 um from
+# the driver gets a repeater halfway to it, and the near loads, where they
+# are more than twelve, go in groups of at most twelve by position to new
+# buffers at the groups' centres. Only the new buffers move in legalization,
+# and only the split nets are routed again. A repair_design over the whole
+# level resized thousands of cells here and lost 213 ps of setup.
+proc eco_buffer {loads x y} {
+    global eco_count
+    set buffer [insert_buffer \
+        -buffer_cell BUFx12f_ASAP7_75t_R \
+        -load_pins $loads \
+        -buffer_name eco_buffer_[incr eco_count] \
+        -net_name eco_net_$eco_count \
+        -location [list $x $y]]
+    [[sta::sta_to_db_inst $buffer] findITerm Y] getNet
+}
+
+proc split_net {net} {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    lassign [pin_location [sta::sta_to_db_pin $driver]] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+        lappend loads [list $x $y $pin]
+    }
+    set new_nets {}
+    set near {}
+    foreach load $loads {
+        lassign $load x y pin
+        if {abs($x - $driver_x) + abs($y - $driver_y) < 40.0} {
+            lappend near $load
+            continue
+        }
+        lappend new_nets [eco_buffer [list $pin] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+    }
+    if {[llength $near] <= 12} {
+        return $new_nets
+    }
+    set near [lsort -real -index 0 $near]
+    set groups [expr {([llength $near] + 11) / 12}]
+    set size [expr {([llength $near] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $near]} {incr first $size} {
+        set group [lrange $near $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        lappend new_nets [eco_buffer [lmap load $group {lindex $load 2}] $x $y]
+    }
+    return $new_nets
+}
+
+if {[llength $pins] || $setup_slack < 0} {
+    set nets {}
+    foreach name $pins {
+        set net [get_nets -of_objects [get_pins $name]]
+        dict set nets [get_full_name $net] $net
+    }
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    set eco_count 0
+    set touched {}
+    dict for {name net} $nets {
+        lappend touched [sta::sta_to_db_net $net] {*}[split_net $net]
+    }
+    puts "eco: [dict size $nets] nets split"
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 2
+    }
+
+    # Cells that were neither added nor resized stay where they are.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched $net
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched [lsort -unique $touched]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $touched] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+
+# ----------------------------------------------------------------------------
+#  Final timing
+# ----------------------------------------------------------------------------
+flow_extract $platform/rcx_patterns.rules
+report_worst_slack -max > $reports/final_wns.txt
+report_worst_slack -min >> $reports/final_wns.txt
+report_tns >> $reports/final_wns.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/final_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_design_area > $reports/final_area.txt
+report_clock_ports $reports/final_clock_ports.txt
+report_hold_share $reports/final_hold_share.txt

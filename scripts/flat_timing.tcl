@@ -47,6 +47,15 @@ foreach line [split $annotation \n] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The functional constraints bound the paths from the lockup latches to the
+# partitions' scan inputs at the partition pins. Flat, those pins are
+# hierarchical and end no path, so the same bound is set through them.
+if {$::env(MODE) eq "func"} {
+    set partition_scan_inputs [get_pins u_part*/scan_in*]
+    set_max_delay 2000 -ignore_clock_latency -from [get_cells scan_lockup_*] -through $partition_scan_inputs
+    set_false_path -hold -from [get_cells scan_lockup_*] -through $partition_scan_inputs
+}
+
 # The top's constraints derate only the top's SRAMs. The partitions' SRAMs,
 # which also have a typical view only, get the same doubled derate here as in
 # the partition's own constraints.

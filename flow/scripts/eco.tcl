@@ -1,5 +1,5 @@
 # ============================================================================
-#  eco.tcl   Slew, capacitance and setup repair on the routed level
+#  eco.tcl   Slew, capacitance, setup and hold repair on the routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/read.tcl
@@ -40,7 +40,8 @@ puts "eco: [llength $pins] pins over a slew or capacitance limit"
 # The routed repair prices most nets quickly, so the full extraction can
 # find a setup miss of a fraction of a picosecond that it did not see.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "eco: worst setup slack %.2f ps" $setup_slack]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: worst setup slack %.2f ps, hold slack %.2f ps" $setup_slack $hold_slack]
 
 # A net with a pin over its limit is split. Each load more than 40 um from
 # the driver gets a repeater halfway to it, and the near loads, where they
@@ -92,7 +93,7 @@ proc split_net {net} {
     return $new_nets
 }
 
-if {[llength $pins] || $setup_slack < 0} {
+if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
     set nets {}
     foreach name $pins {
         set net [get_nets -of_objects [get_pins $name]]
@@ -113,6 +114,9 @@ if {[llength $pins] || $setup_slack < 0} {
     puts "eco: [dict size $nets] nets split"
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 2
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin 1 -hold_missed_only
     }
 
     # Cells that were neither added nor resized stay where they are.

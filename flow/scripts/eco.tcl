@@ -161,6 +161,81 @@ if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
     check_placement
 }
 
+# ----------------------------------------------------------------------------
+#  Threshold voltage share
+# ----------------------------------------------------------------------------
+# Setup repair at global route swaps cells to SLVT freely (19% of the top's
+# cells after the tree, 30% after routing on layout top-l), and at most 28%
+# may be SLVT. The SLVT cells with the most setup slack, 20 ps or more, go to
+# LVT, which keeps their footprint and wires, until 27% are left. Clock
+# cells stay, and a batch of a hundred that loses setup anywhere is taken
+# back.
+proc vt_census {} {
+    set cells 0
+    set slvt {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|TAPCELL|DECAP)} $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} continue
+        incr cells
+        if {$flavor eq "SL"} {
+            lappend slvt $inst
+        }
+    }
+    list $cells $slvt
+}
+
+proc lvt_recovery {share} {
+    set db [ord::get_db]
+    lassign [vt_census] cells slvt
+    set excess [expr {[llength $slvt] - int(floor($share * $cells))}]
+    if {$excess <= 0} {
+        return 0
+    }
+    set candidates {}
+    foreach inst $slvt {
+        set name [$inst getName]
+        if {[regexp {clk|clock|lockup} $name] || [regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst > 20.0} {
+            lappend candidates [list $worst $inst]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set swapped 0
+    set batch 100
+    for {set first 0} {$swapped < $excess && $first < [llength $candidates]} {incr first $batch} {
+        set tns_before [sta::total_negative_slack_cmd max]
+        set done {}
+        foreach entry [lrange $candidates $first [expr {$first + $batch - 1}]] {
+            set inst [lindex $entry 1]
+            set master [$inst getMaster]
+            set lvt [$db findMaster [regsub {_SL$} [$master getName] {_L}]]
+            if {$lvt eq "NULL"} continue
+            $inst swapMaster $lvt
+            lappend done $inst $master
+        }
+        if {[sta::total_negative_slack_cmd max] < $tns_before - 1e-13} {
+            foreach {inst master} $done {
+                $inst swapMaster $master
+            }
+            break
+        }
+        incr swapped [expr {[llength $done] / 2}]
+    }
+    return $swapped
+}
+
+set recovered [lvt_recovery 0.27]
+lassign [vt_census] cells slvt
+puts [format "eco: %d SLVT cells to LVT, %.1f%% of %d cells left in SLVT" $recovered \
+          [expr {100.0 * [llength $slvt] / $cells}] $cells]
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage final

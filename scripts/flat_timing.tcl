@@ -44,8 +44,49 @@ foreach line [split $annotation \n] {
 # ----------------------------------------------------------------------------
 #  Constraints
 # ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as in the top's sign-off, where the partitions are macros. Flat, the
+# partitions' registers would join that mean and move it by about 100 ps, so
+# the constraints are read with a reference register among the top's own.
+proc top_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set sums {}
+    set top {}
+    dict for {pin corners} $pins {
+        if {[regexp {^u_part\d+/} [get_full_name $pin]]} continue
+        dict set top $pin $corners
+        dict for {corner time} $corners {
+            dict lappend sums $corner $time
+        }
+    }
+    if {![dict size $top]} {
+        error "top_mean_arrival: no register of the top on $clock"
+    }
+    set best ""
+    set best_offset 0
+    dict for {pin corners} $top {
+        set offset 0
+        dict for {corner time} $corners {
+            set times [dict get $sums $corner]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set offset [expr {max($offset, abs($time - $mean))}]
+        }
+        if {$best eq "" || $offset < $best_offset} {
+            set best $pin
+            set best_offset $offset
+        }
+    }
+    list -clock $name -reference_pin $best
+}
+
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set sdc_text [read [set stream [open $::env(SDC)]]]
+close $stream
+set flat_sdc [file join [file dirname $::env(RESULTS)] flat_$::env(MODE).sdc]
+set stream [open $flat_sdc w]
+puts -nonewline $stream [string map {{[at_mean_arrival } {[top_mean_arrival }} $sdc_text]
+close $stream
+read_sdc $flat_sdc
 
 # The functional constraints bound the paths from the lockup latches to the
 # partitions' scan inputs at the partition pins. Flat, those pins are

@@ -21,3 +21,10 @@ signoff-part-a,signoff,22.06,,11.72,,0,8717.6,6b94239
 signoff-part-b,signoff,21.39,,11.99,,0,8619.8,6b94239
 part-l7-j,route,10.62,0,6.42,2,0,13391,0b733a7
 top-j,route,0.00,0,2.01,2,0,94128,0b733a7
+part-l7-k,route,3.32,0,6.54,,0,,6329e2d+
+top-k,route,0.00,0,2.24,,0,,6329e2d+
+signoff-part-c,signoff,13.78,,7.00,,0,8562.9,6329e2d+
+part-l7-l,route,2.36,0,6.61,4,0,13374,1c10f6c
+top-l,route,0.00,0,1.17,166,0,94112,1c10f6c
+signoff-part-d,signoff,18.68,,14.65,,0,8518.8,1c10f6c
+signoff-top-a,signoff,0.00,,5.10,,0,3282.3,1c10f6c

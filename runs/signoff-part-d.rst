@@ -6,7 +6,7 @@ Sign-off run signoff-part-d: partition
 ======
 
 The fourth whole sign-off of the partition ran on the layout of run
-``part-l7-l`` (commit 682e22b) with eight jobs and an empty pending list for
+``part-l7-l`` (commit 1c10f6c) with eight jobs and an empty pending list for
 the partition, and took 22 minutes. It was run with ``--record``, which wrote
 the 13 main figures to ``runs/signoff.csv``. The verdict is PASS: 27 checks
 passed, and frozen, antenna, rebuilt, levels, goals, faults and record had

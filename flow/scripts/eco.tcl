@@ -93,7 +93,51 @@ proc split_net {net} {
     return $new_nets
 }
 
-if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
+# Hold repair works on estimated wires before routing, and after routing
+# many of its chains hold far more slack than their buffers' delay. Each
+# chain of hold buffers gives up as many buffers, from its source side, as its
+# hold slack pays for at 25 ps a buffer after a 10 ps margin.
+proc hold_buffer {inst} {
+    expr {$inst ne "NULL" && [regexp {^hold\d+$} [$inst getName]]}
+}
+
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [lindex $loads 0] : "NULL"}
+}
+
+proc spare_hold_buffers {} {
+    set spare {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![hold_buffer $inst]} continue
+        set input_net [[$inst findITerm A] getNet]
+        set driver [$input_net getFirstOutput]
+        if {$driver ne "NULL" && [hold_buffer [$driver getInst]] && [single_load $input_net] eq $inst} continue
+        set chain [list $inst]
+        set last $inst
+        while {[hold_buffer [set next [single_load [[$last findITerm Y] getNet]]]]} {
+            lappend chain $next
+            set last $next
+        }
+        set slack [get_property [get_pins "[string map {\\ {}} [$last getName]]/Y"] slack_min]
+        if {![string is double -strict $slack]} continue
+        set count [expr {min([llength $chain], int(floor(($slack - 10.0) / 25.0)))}]
+        if {$count > 0} {
+            lappend spare {*}[lrange $chain 0 [expr {$count - 1}]]
+        }
+    }
+    return $spare
+}
+
+# One round of repairs, legalization of the changed cells and routing of
+# the changed nets
+proc eco_round {pins setup_slack hold_slack spare} {
+    global block reports eco_count
     set nets {}
     foreach name $pins {
         set net [get_nets -of_objects [get_pins $name]]
@@ -106,8 +150,21 @@ if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
     }
 
     global_route -start_incremental
-    set eco_count 0
     set touched {}
+    if {[llength $spare]} {
+        set joined {}
+        foreach inst $spare {
+            lappend joined [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        }
+        remove_buffers {*}[lmap inst $spare {$inst getName}]
+        foreach name [lsort -unique $joined] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                lappend touched $net
+            }
+        }
+        puts "eco: [llength $spare] spare hold buffers removed"
+    }
     dict for {name net} $nets {
         lappend touched [sta::sta_to_db_net $net] {*}[split_net $net]
     }
@@ -159,6 +216,25 @@ if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
+}
+
+set eco_count 0
+set spare [spare_hold_buffers]
+puts "eco: [llength $spare] spare hold buffers"
+if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0 || [llength $spare]} {
+    eco_round $pins $setup_slack $hold_slack $spare
+
+    # A second round mends what the first left on the extracted wires.
+    flow_extract $platform/rcx_patterns.rules
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_second.txt
+    set pins [violating_pins $reports/eco_second.txt]
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: second round, %d pins over a limit, setup slack %.2f ps, hold slack %.2f ps" \
+              [llength $pins] $setup_slack $hold_slack]
+    if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
+        eco_round $pins $setup_slack $hold_slack {}
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -111,7 +111,7 @@ CELL_LEFS     := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(fl
 CELL_GDS      := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 TIMING        := CORNERS="slow fast" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
 
-export FILL_CELLS MIN_CLOCK_LAYER PORT_CLOCK PORT_CLOCK_PORTS PORT_CLOCK_TREE TEST_CLOCK
+export FILL_CELLS MIN_CLOCK_LAYER PORT_CLOCK PORT_CLOCK_PORTS PORT_CLOCK_TREE TEST_CLOCK REMOVE_SPARE_HOLD_BUFFERS
 
 .PHONY: synth floorplan place cts route gds abstract netlist picture check run
 

@@ -219,7 +219,7 @@ proc eco_round {pins setup_slack hold_slack spare} {
 }
 
 set eco_count 0
-set spare [spare_hold_buffers]
+set spare [expr {$::env(REMOVE_SPARE_HOLD_BUFFERS) ? [spare_hold_buffers] : {}}]
 puts "eco: [llength $spare] spare hold buffers"
 if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0 || [llength $spare]} {
     eco_round $pins $setup_slack $hold_slack $spare

@@ -57,5 +57,6 @@ PORT_CLOCK_PORTS = rst_n score_en bcast_* partial_* maint_busy
 TEST_CLOCK       = test_clk
 PORT_CLOCK_TREE  = 0
 HOLD_SLACK_MARGIN = 6
+REMOVE_SPARE_HOLD_BUFFERS = 0
 FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 BLOCK_GDS        = 

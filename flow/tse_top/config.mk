@@ -64,5 +64,8 @@ PORT_CLOCK_PORTS = ev_* sc_*
 TEST_CLOCK       = test_clk0
 PORT_CLOCK_TREE  = 1
 HOLD_SLACK_MARGIN = 3
+# The top's hold buffers are near their limit, so the ECO stage removes
+# those that routed hold chains no longer need.
+REMOVE_SPARE_HOLD_BUFFERS = 1
 FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 BLOCK_GDS        = $(PARTITION_DIR)/final.gds

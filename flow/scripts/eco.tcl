@@ -96,7 +96,10 @@ proc split_net {net} {
 # Hold repair works on estimated wires before routing, and after routing
 # many of its chains hold far more slack than their buffers' delay. Each
 # chain of hold buffers gives up as many buffers, from its source side, as its
-# hold slack pays for at 25 ps a buffer after a 10 ps margin.
+# hold slack pays for at 25 ps a buffer after a 10 ps margin. The slack is
+# taken without clock reconvergence credit, which the layout's timing gave up
+# to 9 ps more generously than sign-off, so that a chain keeps its buffers
+# wherever sign-off could see a miss.
 proc hold_buffer {inst} {
     expr {$inst ne "NULL" && [regexp {^hold\d+$} [$inst getName]]}
 }
@@ -112,6 +115,7 @@ proc single_load {net} {
 }
 
 proc spare_hold_buffers {} {
+    sta::set_crpr_enabled 0
     set spare {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![hold_buffer $inst]} continue
@@ -131,6 +135,7 @@ proc spare_hold_buffers {} {
             lappend spare {*}[lrange $chain 0 [expr {$count - 1}]]
         }
     }
+    sta::set_crpr_enabled 1
     return $spare
 }
 

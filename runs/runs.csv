@@ -28,3 +28,7 @@ part-l7-l,route,2.36,0,6.61,4,0,13374,1c10f6c
 top-l,route,0.00,0,1.17,166,0,94112,1c10f6c
 signoff-part-d,signoff,18.68,,14.65,,0,8518.8,1c10f6c
 signoff-top-a,signoff,0.00,,5.10,,0,3282.3,1c10f6c
+top-m,route,0.00,0,0.95,166,0,,e0b6e9d
+signoff-top-b,signoff,,,-2.83,,,,e0b6e9d
+top-n,route,0.00,0,1.17,166,0,94094,d228f3a
+signoff-top-c,signoff,0.00,,4.85,,0,3264.8,d228f3a

@@ -1,5 +1,5 @@
 =====================================================================
-Runs part-l7-k to top-l: power grids, scan order and the ECO stage
+Runs part-l7-k to top-n: power grids, scan order and the ECO stage
 =====================================================================
 
 1. Causes
@@ -138,6 +138,39 @@ setup and hold where the full extraction misses them, with margins of 2 and
 Last, it returns SLVT cells with 20 ps of setup slack or more to LVT until
 27% of the cells are SLVT, which keeps footprints and wires; on ``top-l`` it
 moved 700 cells and left setup and hold unchanged.
+
+Layouts ``top-m`` and ``top-n`` are ``top-l``'s routed database through an
+ECO stage that also removes spare hold buffers at the top. Hold repair had
+placed them on estimated wires, and after routing many chains held 30 to
+45 ps of hold slack in the layout's timing::
+
+   hold slack at the hold buffers' outputs:  30-35 ps 209,  35-40 ps 534,  40-45 ps 329
+
+Each chain gives up as many buffers from its source side as its extracted
+hold slack pays for at 25 ps a buffer after a 10 ps margin, and a second
+round mends whatever the extracted wires then show. For ``top-m`` (commit
+e0b6e9d) the stage removed 998 buffers, and sign-off run ``signoff-top-b``
+then missed hold at FF by 2.8 ps on one endpoint in all three modes::
+
+   fail hold/func/FF: -0.002829 ns (at least 0), u_event_input.event_instrument[1]$_DFF_P_/QN to u_tag_queue.instrument_entry[1][1]$_DFFE_PP_/D; 1 of 10184 endpoints miss
+
+The run was stopped once the layout was superseded, before its deck and
+mutants had finished. The layout's timing had that path at +2.8 ps: it
+credited 27.9 ps of clock reconvergence, where sign-off credited 19.1 ps. For ``top-n`` (commit
+d228f3a) the slack is judged without reconvergence credit, and the stage
+removed 238 buffers.
+
+================================ ========== ========== ==========
+figure                           top-l      top-m      top-n
+================================ ========== ========== ==========
+hold buffers                     3,403      2,841      3,165
+hold buffers, share of area      7.41%      5.80%      6.91%
+hold slack, flow (ps)            +1.17      +0.95      +1.17
+hold slack, sign-off (ps)        +5.1       -2.8       +4.8
+SLVT share of cells              26.7%      26.9%      26.5%
+pins over a limit                0          0          0
+router violations                0          0          0
+================================ ========== ========== ==========
 
 5. Failed and unchecked
 =======================

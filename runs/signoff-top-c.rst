@@ -1,0 +1,68 @@
+=====================================
+Sign-off run signoff-top-c: top
+=====================================
+
+1. Run
+======
+
+The third whole sign-off of the top on a current layout ran on ``top-n``
+(commit d228f3a) with eight jobs, beside the project's flat timing and scan
+checks, and took 40 minutes. It reads the partition's run ``signoff-part-d``
+on the same partition layout. The pending list held no row. It was run with
+``--record``, which wrote the top's main figures to ``runs/signoff.csv``. The
+verdict is PASS: 29 checks passed, and frozen, antenna, rebuilt, faults and
+record had nothing to judge.
+
+The first, ``signoff-top-a``, passed on ``top-l``, whose hold buffers were
+7.41% of the top's cell area. The second, ``signoff-top-b`` on ``top-m``,
+missed hold at FF by 2.8 ps after the ECO stage had removed 998 spare hold
+buffers, and was stopped before its deck and mutants had finished
+(``runs/top-n.rst``).
+
+2. Results
+==========
+
+The table gives the main figures.
+
+=============================== ============================================
+figure                          signoff-top-c
+=============================== ============================================
+layout                          top-n, partition part-l7-l
+verdict                         PASS
+setup slack, func at SS         +22.8 ps
+setup slack, shift and capture  0 ps at the lockup latches' D pins, where
+                                the latches borrow time; output ports
+                                +247.9 ps (shift, SS)
+hold slack, all modes           +4.8 ps
+port registers from the mean    11.6 ps (SS, clk), limit 33.3 ps
+clock pin slew at TT            38.7 ps, limit 60 ps
+pins over a slew limit          0
+IR drop, VDD and VSS            1.64%, 1.18% at 132.9 mW (limit 2.0%)
+DRC                             0 judged markers on 250 of 1,248 windows
+coverage, lines and branches    100%, 99.5%
+mutants, all and control        26 of 30, 19 of 20
+goals                           4.00 cycles an event, latency 24 cycles
+=============================== ============================================
+
+Some lines of the report::
+
+   pass setup/func/SS 0.022798 ns (at least 0), u_weight_lookup.pattern_ready$_DFF_P_/QN to u_weight_lookup.bist_mismatch[0]$_DFF_P_/D
+   pass hold/func/FF 0.006675 ns (at least 0), u_broadcast.bcast_features[411]$_DFF_P_/QN to u_broadcast.bcast_features[413]$_DFF_P_/SI
+   pass hold/capture/FF 0.004848 ns (at least 0), u_broadcast.features_in[175]$_DFF_P_/QN to u_ring_reset.u_sync.second_q$_DFF_P_/SI
+   pass output_setup/shift/SS 0.24789 ns (at least 0), u_part1/scan_out[8] to scan_out[17]
+   pass port_skew/func/SS/clk 0.011639 ns (at most 0.033334), u_broadcast.features_in[113]$_DFF_P_/CLK at 0.4422, mean 0.4539; 0 of 578 port registers over
+   pass drop/VDD 1.6407 % (at most 2), 11.5 mV at u_part2 (313.224, 135.357)
+   pass drop/VSS 1.1771 % (at most 2), 8.24 mV at u_part1 (197.88, 134.973)
+   pass levels tse_part build/signoff/tse_part/report.json says PASS
+   SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+3. Notes
+========
+
+The partitions are timed by their Liberty views and counted in power with
+their own run's 29.3 mW, and the IR figure rests on the specification's
+SRAM power, so it is an estimate. The deck ran on a sample of 250 of the
+die's 1,248 windows, as the command draws them. The equivalence check
+compares the functional mode only, with scan_en and the partitions' scan
+inputs held at 0, and 30 of the RTL comparison's 13,854 points (``u_score.total``) rest on
+random cycles rather than a proof.

@@ -33,3 +33,7 @@ period_ns = 5.0                    # 200 MHz
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]    # hold, setup
+
+[[goal]]                           # outline at 62% utilization, 111.024 x 189.81 um, from RTL freeze
+figure = "die_area_um2"
+max = 21100

@@ -73,3 +73,7 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+[[goal]]                           # outline of four partitions at 62%, 511.056 x 232.47 um at RTL freeze, 1% for closure
+figure = "die_area_um2"
+max = 120000

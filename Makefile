@@ -20,7 +20,7 @@ CELL_LIBS  = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap
 
 .PHONY: flow part-synth part-floorplan part-place part-cts part-route part-gds part-abstract part-netlist \
         top-synth top-floorplan top-place top-cts top-route top-gds top-netlist pictures macro-views \
-        check-floorplan
+        check-floorplan route-check-demo
 
 # ----------------------------------------------------------------------------
 #  Levels
@@ -54,6 +54,21 @@ pictures:
 check-floorplan:
 	$(PART) check
 	$(TOP) check
+
+# The route check must fail on a copy of the partition's route log whose
+# last congestion table shows overflow.
+ROUTE_DEMO = build/check/route_demo
+
+route-check-demo:
+	rm -rf $(ROUTE_DEMO) && mkdir -p $(ROUTE_DEMO)/logs $(ROUTE_DEMO)/reports
+	ln -s $(CURDIR)/build/tse_part/final.def $(ROUTE_DEMO)/final.def
+	cp build/tse_part/logs/6_eco.log $(ROUTE_DEMO)/logs/
+	cp build/tse_part/reports/final_wns.txt $(ROUTE_DEMO)/reports/
+	sed -E 's#^(Total .*%[[:space:]]+)0 / +0 / +0$$#\13 /  0 /  3#' build/tse_part/logs/5_route.log \
+	    > $(ROUTE_DEMO)/logs/5_route.log
+	! python3 flow/scripts/check_route.py tse_part $(ROUTE_DEMO) signoff/pending > $(ROUTE_DEMO).log 2>&1
+	cat $(ROUTE_DEMO).log
+	grep -q "global route overflow 3, not listed as pending" $(ROUTE_DEMO).log
 
 # ----------------------------------------------------------------------------
 #  SRAM views
@@ -90,6 +105,7 @@ check:
 
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 -include tools/equiv.mk
 endif
 
@@ -110,8 +126,11 @@ STAGE_SCRIPTS := $(addprefix flow/scripts/,read.tcl floorplan.tcl macros.tcl pin
 CELL_LEFS     := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CELL_GDS      := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 TIMING        := CORNERS="slow fast" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
+MODE_TIMING   := $(TIMING) TIMING_MODES="func shift capture"
+MODE_SDC_FILES = $(foreach mode,func shift capture,$(subst .func.,.$(mode).,$(SDC_FILE)))
 
-export FILL_CELLS MIN_CLOCK_LAYER PORT_CLOCK PORT_CLOCK_PORTS PORT_CLOCK_TREE TEST_CLOCK REMOVE_SPARE_HOLD_BUFFERS
+export FILL_CELLS MIN_CLOCK_LAYER PORT_CLOCK PORT_CLOCK_PORTS PORT_CLOCK_TREE TEST_CLOCK REMOVE_SPARE_HOLD_BUFFERS \
+       PORT_HOLD_AFTER_GLOBAL_ROUTE ECO_HOLD_MARGIN
 
 .PHONY: synth floorplan place cts route gds abstract netlist picture check run
 
@@ -139,20 +158,26 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/scripts/place.tc
 # ----------------------------------------------------------------------------
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_reports.tcl
-	$(TIMING) $(PNR) $(SCRIPTS_DIR)/cts.tcl > $(RESULTS_DIR)/logs/4_cts.log 2>&1 \
+# The trees are built on the layout constraints, and repaired in a session
+# of their own on the sign-off modes.
+$(RESULTS_DIR)/4_1_tree.odb: $(RESULTS_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_reports.tcl
+	$(TIMING) $(PNR) $(SCRIPTS_DIR)/cts.tcl > $(RESULTS_DIR)/logs/4_1_tree.log 2>&1 \
+	    || (tail -30 $(RESULTS_DIR)/logs/4_1_tree.log; false)
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_tree.odb flow/scripts/cts_repair.tcl $(MODE_SDC_FILES)
+	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/cts_repair.tcl > $(RESULTS_DIR)/logs/4_cts.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/4_cts.log; false)
 	cat $(RESULTS_DIR)/reports/cts_wns.txt
 
 route: $(RESULTS_DIR)/final.odb
 
-$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_reports.tcl
-	$(TIMING) $(PNR) $(SCRIPTS_DIR)/route.tcl > $(RESULTS_DIR)/logs/5_route.log 2>&1 \
+$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_reports.tcl $(MODE_SDC_FILES)
+	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/route.tcl > $(RESULTS_DIR)/logs/5_route.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/5_route.log; false)
 
 # The last slew and capacitance repairs, on the routed and filled database
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl
-	$(TIMING) $(PNR) $(SCRIPTS_DIR)/eco.tcl > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl $(MODE_SDC_FILES)
+	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/eco.tcl > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
 	cat $(RESULTS_DIR)/reports/final_wns.txt
 

@@ -46,7 +46,7 @@ signoff_step() {
 step model-tests python3 -m pytest model -q
 
 # ----------------------------------------------------------------------------
-#  Design, lock, testbench and mutants
+#  Design, lock, testbench, coverage and mutants
 # ----------------------------------------------------------------------------
 # These runs take longest and need nothing from the layout, so they go on in
 # the background while the layout is built.
@@ -79,9 +79,9 @@ collect_step() {
 
 rm -f "$LOG_DIR"/*.status
 background_step part-function signoff_step "$LOG_DIR/part-function" signoff/tse_part.toml \
-    --only lock,design,bench,mutants -j 3 --out build/signoff/ci-part-function
+    --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-part-function
 background_step top-function signoff_step "$LOG_DIR/top-function" signoff/tse_top.toml \
-    --only lock,design,bench,mutants -j 3 --out build/signoff/ci-top-function
+    --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-top-function
 
 # ----------------------------------------------------------------------------
 #  Layout at full size
@@ -95,6 +95,7 @@ step floorplan-check make check-floorplan
 # ----------------------------------------------------------------------------
 step part-route-check python3 flow/scripts/check_route.py tse_part build/tse_part signoff/pending
 step top-route-check python3 flow/scripts/check_route.py tse_top build/tse_top signoff/pending
+step route-check-demo make route-check-demo
 
 # ----------------------------------------------------------------------------
 #  Constraints on the placed layouts
@@ -109,6 +110,7 @@ step top-early signoff_step "$LOG_DIR/top-early" signoff/tse_top.toml \
 # ----------------------------------------------------------------------------
 step part-equivalence make part-equiv
 step top-equivalence make top-equiv
+step score-sum-equivalence make top-sum-equiv
 
 wait
 collect_step part-function

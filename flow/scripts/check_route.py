@@ -5,9 +5,11 @@
 """Usage: check_route.py LEVEL RESULTS_DIR PENDING
 
 Reads the level's routed DEF, the route log and the final slack report that
-the flow wrote, and fails on a net with two or more pins and no wires, on a
-violation left by the router, or on negative setup or hold slack that the
-pending list does not name (a row LEVEL:slack or LEVEL:slack:ITEM).
+the flow wrote, and fails on a net with two or more pins and no wires, on
+overflow left by the global route that detailed routing starts from (a row
+LEVEL:overflow lists it), on a violation left by the router, or on negative
+setup or hold slack that the pending list does not name (a row LEVEL:slack
+or LEVEL:slack:ITEM).
 """
 
 import re
@@ -32,6 +34,22 @@ def router_violations(log):
     if not counts:
         raise ValueError(f"{log}: no violation count from the router")
     return int(counts[-1])
+
+
+# The last global route of the route log, which detailed routing starts
+# from: the total of its final congestion table, and the congestion markers
+# that it wrote, which include edges without any capacity that the table
+# leaves out.
+def global_route_overflow(log, markers):
+    text = log.read_text()
+    tables = text.split("Final congestion report:")
+    if len(tables) < 2:
+        raise ValueError(f"{log}: no final congestion report of the global route")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", tables[-1], re.M)
+    if not total:
+        raise ValueError(f"{log}: no total row in the final congestion report")
+    count = len(re.findall(r"^violation type:", markers.read_text(), re.M)) if markers.exists() else 0
+    return int(total.group(3)), count
 
 
 def worst_slacks(report):
@@ -64,6 +82,13 @@ def main():
     if missing:
         failures.append(f"{len(missing)} nets have no wires, first {' '.join(missing[:5])}")
 
+    keys = pending_keys(pending)
+    table, markers = global_route_overflow(results / "logs" / "5_route.log",
+                                           results / "reports" / "congestion.rpt")
+    print(f"{level}: global route overflow {table + markers} ({table} in the table, {markers} markers)")
+    if table + markers and f"{level}:overflow" not in keys:
+        failures.append(f"global route overflow {table + markers}, not listed as pending")
+
     # The ECO stage routes again only where it repaired, and then its count
     # is the last word.
     violations = router_violations(results / "logs" / "5_route.log")
@@ -75,7 +100,6 @@ def main():
     if violations:
         failures.append(f"the router left {violations} violations")
 
-    keys = pending_keys(pending)
     listed = f"{level}:slack" in keys or any(key.startswith(f"{level}:slack:") for key in keys)
     for kind, slack in worst_slacks(results / "reports" / "final_wns.txt").items():
         state = "listed as pending" if listed else "not listed as pending"
@@ -87,7 +111,7 @@ def main():
         print(f"FAIL {level}: {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS {level}: every net routed, no router violation, slack met or pending")
+    print(f"PASS {level}: every net routed, no overflow or router violation, slack met or pending")
 
 
 if __name__ == "__main__":

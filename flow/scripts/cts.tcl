@@ -1,5 +1,5 @@
 # ============================================================================
-#  cts.tcl   Clock trees and timing repair at the slow and fast corners
+#  cts.tcl   Clock trees, port register arrival and test clock delays
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/read.tcl
@@ -81,6 +81,49 @@ dict for {net pins} $port_pins {
 # ----------------------------------------------------------------------------
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+#  Clock muxes
+# ----------------------------------------------------------------------------
+# The test clock mux takes each clock on two pins, and the builder gives
+# each pin a leaf buffer of its own. The two leaves differ by about 10 ps,
+# and sign-off times early paths through one pin and late paths through the
+# other. No reconvergence credit covers that at a port, so every port's
+# hold and setup paid for it. Both pins go onto one leaf net, and the spare
+# leaf buffer is removed.
+set merged 0
+set spares {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|SDF|ICG|HB|DLL|DHL|fakeram)} [$master getName]]} continue
+    set by_feed {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend by_feed [[[$driver getInst] findITerm A] getNet] $iterm
+    }
+    dict for {feed iterms} $by_feed {
+        set keep [[lindex $iterms 0] getNet]
+        foreach iterm [lrange $iterms 1 end] {
+            set spare [$iterm getNet]
+            if {$spare eq $keep} continue
+            $iterm disconnect
+            $iterm connect $keep
+            incr merged
+            dict set spares [$spare getName] $spare
+        }
+    }
+}
+dict for {name spare} $spares {
+    if {[llength [lmap load [$spare getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 0} {
+        odb::dbInst_destroy [[$spare getFirstOutput] getInst]
+        odb::dbNet_destroy $spare
+    }
+}
+puts "cts: $merged clock mux pins moved onto a shared leaf net"
 
 # Nets of a register tree below a root net, through its clock buffers
 proc leaf_nets {root} {
@@ -185,12 +228,16 @@ flow_even_clock_trees
 # clock's mean arrival, about half the 33 ps that sign-off allows. The
 # chain and the tree scale apart between the corners, so the corners
 # straddle the aim. Early port registers cost no port path its setup and
-# spare hold buffers on the inputs, whose minimum delay is 0.
+# spare hold buffers on the inputs, whose minimum delay is 0. No corner's
+# earliest port register may stay more than 25 ps early, since sign-off
+# measures a few picoseconds apart from the layout.
 proc port_middle {} {
     set middles {}
+    set ::port_earliest 0.0
     foreach corner {slow fast} {
         lassign [port_register_offset $corner] low high
         lappend middles [expr {($low + $high) / 2}]
+        set ::port_earliest [expr {min($::port_earliest, $low)}]
         puts [format "cts: port registers %+.1f to %+.1f ps from the mean arrival at %s" $low $high $corner]
     }
     expr {([lindex $middles 0] + [lindex $middles 1]) / 2}
@@ -203,7 +250,7 @@ foreach root $port_roots {
     for {set added 0} {$added < 24} {incr added} {
         estimate_parasitics -placement
         set middle [port_middle]
-        if {$middle + $step / 2 >= $port_aim} break
+        if {$middle + $step / 2 >= $port_aim && $::port_earliest >= -25.0} break
         set delay_cell [insert_buffer \
             -buffer_cell BUFx2_ASAP7_75t_L \
             -load_pins [get_pins $root/A] \
@@ -273,27 +320,3 @@ foreach cell $port_delay_cells {
 }
 detailed_placement
 save_stage 4_1_tree
-
-# ----------------------------------------------------------------------------
-#  Setup and hold repair
-# ----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement
-
-# ----------------------------------------------------------------------------
-#  Reports
-# ----------------------------------------------------------------------------
-estimate_parasitics -placement
-report_worst_slack -max > $reports/cts_wns.txt
-report_worst_slack -min >> $reports/cts_wns.txt
-report_tns >> $reports/cts_wns.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/cts_paths.txt
-report_clock_skew > $reports/cts_skew.txt
-report_design_area > $reports/cts_area.txt
-report_clock_ports $reports/cts_clock_ports.txt
-report_hold_share $reports/cts_hold_share.txt
-
-save_stage 4_cts

@@ -142,7 +142,7 @@ proc spare_hold_buffers {} {
 # One round of repairs, legalization of the changed cells and routing of
 # the changed nets
 proc eco_round {pins setup_slack hold_slack spare} {
-    global block reports eco_count
+    global block reports eco_count hold_aim
     set nets {}
     foreach name $pins {
         set net [get_nets -of_objects [get_pins $name]]
@@ -177,8 +177,8 @@ proc eco_round {pins setup_slack hold_slack spare} {
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 2
     }
-    if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin 1 -hold_missed_only
+    if {$hold_slack < $hold_aim} {
+        repair_timing -hold -hold_margin $hold_aim -hold_missed_only
     }
 
     # Cells that were neither added nor resized stay where they are.
@@ -223,10 +223,14 @@ proc eco_round {pins setup_slack hold_slack spare} {
     check_placement
 }
 
+# Hold ends under the stage's own margin are repaired here on the full
+# extraction. The layout's clock trees extract a few picoseconds apart from
+# sign-off's, and its reconvergence credit differs with them.
+set hold_aim $::env(ECO_HOLD_MARGIN)
 set eco_count 0
 set spare [expr {$::env(REMOVE_SPARE_HOLD_BUFFERS) ? [spare_hold_buffers] : {}}]
 puts "eco: [llength $spare] spare hold buffers"
-if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0 || [llength $spare]} {
+if {[llength $pins] || $setup_slack < 0 || $hold_slack < $hold_aim || [llength $spare]} {
     eco_round $pins $setup_slack $hold_slack $spare
 
     # A second round mends what the first left on the extracted wires.
@@ -237,7 +241,7 @@ if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0 || [llength $spare]} 
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "eco: second round, %d pins over a limit, setup slack %.2f ps, hold slack %.2f ps" \
               [llength $pins] $setup_slack $hold_slack]
-    if {[llength $pins] || $setup_slack < 0 || $hold_slack < 0} {
+    if {[llength $pins] || $setup_slack < 0 || $hold_slack < $hold_aim} {
         eco_round $pins $setup_slack $hold_slack {}
     }
 }

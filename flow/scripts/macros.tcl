@@ -176,6 +176,13 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
     set partition_gap $::env(PARTITION_GAP)
     set sram_inset 2.70
 
+    # The east column stands against the core's side, so that the channel
+    # between its pins and the partition is 9.2 um wide instead of 6.5. It
+    # sends its read data down that channel to the south strip, and global
+    # routing ran a read data net through the partition's edge. The west
+    # column keeps its inset as a corridor for the west edge's pins.
+    set east_inset 0.0
+
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock]} continue
@@ -200,11 +207,11 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
                 } else {
                     # The bias SRAM takes the bottom of the east column.
                     set y [expr {$sram_inset + 42.0 + $stack_gap + $row * ($height + $stack_gap)}]
-                    place_fixed $inst [expr {$core_width - $sram_inset - $width}] $y R0
+                    place_fixed $inst [expr {$core_width - $east_inset - $width}] $y R0
                 }
             }
             fakeram_256x64,* {
-                place_fixed $inst [expr {$core_width - $sram_inset - $width}] $sram_inset R0
+                place_fixed $inst [expr {$core_width - $east_inset - $width}] $sram_inset R0
             }
             default {
                 error "macros: no place for $name ([$master getName])"

@@ -25,14 +25,21 @@ set corner_macro_libs(slow)    ADDITIONAL_LIBS
 set corner_macro_libs(fast)    FAST_ADDITIONAL_LIBS
 set corner_macro_libs(typical) TYPICAL_ADDITIONAL_LIBS
 
-if {[llength $corners] > 1} {
+# With TIMING_MODES set, each corner's libraries go to a scene of each mode
+# once the constraints are read, so the libraries carry no corner here.
+set modes [expr {[info exists ::env(TIMING_MODES)] ? $::env(TIMING_MODES) : ""}]
+set split_corners [expr {[llength $corners] > 1 && $modes eq ""}]
+if {$split_corners} {
     define_corners {*}$corners
 }
 foreach corner $corners {
-    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set option [expr {$split_corners ? [list -corner $corner] : {}}]
+    set corner_files($corner) {}
     foreach variable [list $corner_libs($corner) $corner_macro_libs($corner)] {
         foreach lib [split $::env($variable)] {
-            if {$lib ne ""} { read_liberty {*}$option $lib }
+            if {$lib eq ""} continue
+            read_liberty {*}$option $lib
+            lappend corner_files($corner) $lib
         }
     }
 }
@@ -58,6 +65,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # are estimated first. A port delay added to another clock's stays through a
 # second reading, so every port delay is taken off before it.
 proc read_constraints {} {
+    if {$::modes ne ""} {
+        read_mode_constraints
+        return
+    }
     foreach clock [all_clocks] {
         unset_input_delay -clock $clock [all_inputs]
         unset_output_delay -clock $clock [all_outputs]
@@ -70,6 +81,41 @@ proc read_constraints {} {
         estimate_parasitics -placement
     }
     read_sdc $::env(FLOW_SDC_FILE)
+}
+
+# Behind the tree, repair and reports time the sign-off modes themselves,
+# each at the slow and fast corners. The merged layout constraints let the
+# test clock mux take the arcs of every select state, and their port
+# references differ from the modes', so the event inputs were padded for
+# hold that no mode asks for (runs/top-s.rst). The scenes are made before
+# the constraints are read, so that each mode's port delays count from its
+# own registers' mean arrival.
+proc read_mode_constraints {} {
+    if {[info exists ::mode_scenes]} {
+        error "read_constraints: the mode constraints are read once a session"
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+    foreach mode $::modes {
+        set_mode $mode
+    }
+    set ::mode_scenes {}
+    foreach mode $::modes {
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::corner_files($corner)
+            lappend ::mode_scenes ${mode}_$corner
+        }
+    }
+    estimate_parasitics -placement
+    foreach mode $::modes {
+        read_sdc -mode $mode [string map [list .func. .$mode.] $::env(SDC_FILE)]
+    }
+
+    # Commands that name no scene take the functional mode, whose clocks
+    # the reports name. Slack figures cover every scene.
+    set_mode [lindex $::modes 0]
 }
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,8 @@ set reports $::env(RESULTS_DIR)/reports
 # ----------------------------------------------------------------------------
 #  Global route
 # ----------------------------------------------------------------------------
+# The router writes the marker file only where it leaves markers
+file delete -force $reports/congestion.rpt
 set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -29,6 +31,7 @@ estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt
 save_stage 5_1_grt
 

@@ -63,9 +63,15 @@ PORT_CLOCK       = clk
 PORT_CLOCK_PORTS = ev_* sc_*
 TEST_CLOCK       = test_clk0
 PORT_CLOCK_TREE  = 1
-HOLD_SLACK_MARGIN = 3
+HOLD_SLACK_MARGIN = 6
+# The layout's clock trees extract about 6 ps apart from sign-off's on the
+# paths from the port registers into the feature pipeline, whose clock
+# reconvergence credit is large, so the routed repair keeps 9 ps.
+ECO_HOLD_MARGIN   = 9
 # The top's hold buffers are near their limit, so the ECO stage removes
-# those that routed hold chains no longer need.
-REMOVE_SPARE_HOLD_BUFFERS = 1
+# those that routed hold chains no longer need, and the port inputs get
+# theirs behind global routing, on wires near the final ones.
+REMOVE_SPARE_HOLD_BUFFERS    = 1
+PORT_HOLD_AFTER_GLOBAL_ROUTE = 1
 FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 BLOCK_GDS        = $(PARTITION_DIR)/final.gds

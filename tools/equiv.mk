@@ -2,7 +2,7 @@
 #  equiv.mk   eqcheck of each level's routed netlist against the RTL
 # ============================================================================
 
-.PHONY: part-equiv top-equiv part-equiv-fault
+.PHONY: part-equiv top-equiv part-equiv-fault top-sum-equiv top-sum-equiv-fault
 
 EQUIV_DIR          ?= build/equiv
 EQUIV_THREADS      ?= 4
@@ -77,3 +77,46 @@ top-equiv: macro-views $(TOP_EQUIV_BUILD)
 # found unequal (exit 1), or the check itself is broken.
 part-equiv-fault: macro-views $(PART_EQUIV_BUILD)
 	$(call EQUIV_CHECK,PART,tse_part,$(EQUIV_DIR)/tse_part_fault,--swap 'AO21x*:A1:B',1)
+
+# ----------------------------------------------------------------------------
+#  Score sum of the top
+# ----------------------------------------------------------------------------
+# The sign-off comparison with the RTL leaves the next state of u_score.total
+# to random cycles, because its adder tree is built differently from the
+# RTL's chain of adds, and the level check above compares registers only
+# through the outputs. This check cuts the cone of those 40 registers' D pins
+# out of the routed netlist, at the partials and bias_word registers, and
+# proves it equal to the RTL's sum over every value of those registers.
+SUM_CUT_FLAGS = --top tse_top --lib $(EQUIV_CELL_LIBS) --registers 'u_score.total[[]*[]]$$_DFF_P_' \
+                --prefix u_score. --module score_sum --output total \
+                --rtl rtl/tse_score.sv --rtl-lib rtl/tse_sram_256x64.sv --rtl-top tse_score
+
+SUM_COMMA := ,
+SUM_EMPTY :=
+SUM_SPACE := $(SUM_EMPTY) $(SUM_EMPTY)
+SUM_LIBS   = $(subst $(SUM_SPACE),$(SUM_COMMA)$(SUM_SPACE),$(foreach lib,$(EQUIV_CELL_LIBS),'$(abspath $(lib))'))
+
+# $(1) work folder, $(2) further cut flags, $(3) the exit of eqcheck that passes
+define SUM_CHECK
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 scripts/register_cone.py --netlist $(TOP_EQUIV_NETLIST) $(SUM_CUT_FLAGS) \
+	    --out $(1)/in/net.v --reference $(1)/in/ref.v $(2)
+	{ echo "input_paths:"; echo "  - ['in/ref.v']"; echo "  - ['in/net.v']"; \
+	  echo "verilog_design1_top: 'score_sum'"; echo "verilog_design2_top: 'score_sum'"; \
+	  echo "liberty_files: [$(SUM_LIBS)]"; \
+	  echo "coarse_cells: true"; echo "threads: $(EQUIV_THREADS)"; echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { status=0; \
+	    /usr/bin/time -f "%e s %M KB" -o runtime.txt eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	    || status=$$?; tail -4 eqcheck.out; cat runtime.txt; \
+	    echo "equiv score sum: eqcheck exit $$status, $(3) expected"; test $$status -eq $(3); }
+endef
+
+top-sum-equiv: $(TOP_EQUIV_BUILD)
+	$(call SUM_CHECK,$(EQUIV_DIR)/score_sum,,0)
+
+# Bits 0 and 1 of the first partial sum exchanged at the cone's inputs must
+# be found unequal (exit 1)
+top-sum-equiv-fault: $(TOP_EQUIV_BUILD)
+	$(call SUM_CHECK,$(EQUIV_DIR)/score_sum_fault,--swap 'partials_n[0]' 'partials_n[1]',1)

@@ -976,6 +976,127 @@ pad. The split is therefore 2.0% for the top and 0.4% for each partition,
 which the limits hold. Shift power gets the same limits at 1.25 times the
 power of a shift simulation with random data in every chain.
 
+The split assumes that the sign-off's workload power is the peak. It is not
+(section 10.5), so the limits of each level do not by themselves hold the
+3%, and the sum of both levels' drops at 1.25 times the peak is checked on
+its own.
+
+10.4 Summed drop at 1.25 times peak and shift power
+---------------------------------------------------
+
+A partition cell sees the drop of its own grid and that of the top, so the
+3% limit applies to their sum. The table gives each level's worst static
+drop at the typical corner on the layouts ``part-l7-l`` and ``top-n``, their
+sum, and the sum at 1.25 times the power. The drops come from the IR checks
+of ``make targets`` (``func-ir`` and ``shift-ir``), which feed each level as
+the sign-off does: the partition at its M6 supply pins, the top at the 160
+points of each net under its bumps. The sums come from ``ir-budget``, which
+fails where one exceeds 3% at 1.25 times. The sum is an upper bound,
+because the two worst points need not lie on one path.
+
+===== ==== =========== ===== ===== =========== ======
+power rail partition % top % sum % sum x1.25 % result
+===== ==== =========== ===== ===== =========== ======
+peak  VDD  0.303       2.542 2.845 3.56        missed
+peak  VSS  0.304       1.871 2.175 2.72        met
+shift VDD  0.054       0.792 0.846 1.06        met
+shift VSS  0.046       0.587 0.633 0.79        met
+===== ==== =========== ===== ===== =========== ======
+
+The VDD drop at 1.25 times the peak misses the limit by 0.56% of the
+supply. The top's grid carries most of it, 2.54% at the peak against 1.64%
+at the workload's power, with its worst point at ``u_part2`` (313.2, 135.4
+um), where the sign-off also found it. At the peak the partition's worst
+points lie at SRAM clock buffers, (71.0, 182.2) um on VDD.
+
+The power behind each figure is given in the next table, at the typical
+corner.
+
+======== ============= ========= ==========
+level    workload (mW) peak (mW) shift (mW)
+======== ============= ========= ==========
+tse_part 29.33         46.93     14.52
+tse_top  132.94        211.26    65.68
+======== ============= ========= ==========
+
+The workload figures are the sign-off's (runs ``signoff-part-d`` and
+``signoff-top-c``). The top's figures include its four partition instances.
+
+10.5 Activity
+-------------
+
+The sign-off's power and IR checks take the activity of the testbench's
+``workload`` run (``test=workload,part=0`` for the partition,
+``test=workload`` for the top) and average it over the whole run. Events at
+full rate fill 4,000 of its roughly 121,000 core cycles, and the rest is BIST
+and model loading, so the workload power is not the peak. The peak is taken
+from the top's workload run simulated on the final netlists of both levels
+together, with the activity of every net recorded over the events (1,000
+events, one every 4 cycles, with random features of which 8% are missing).
+The window opens 32 core cycles after the first event, when the pipeline is
+full, and closes at the last, 3,964 core cycles from 77.44 to 80.08 us. The
+partition takes the activity of its busiest instance by net toggles
+(``u_part0``), and the top counts every instance at the partition's peak.
+SRAMs draw the full-rate figures of section 10.1, as at sign-off.
+
+For shift power the scan shift check runs the top's final netlists a second
+time and records the activity of every net over 1,000 shift cycles (5.0 us),
+from shift cycle 1,453, when every chain holds random data from the scan
+inputs. Each cycle pulses the five test clock phases 1.0 ns apart through
+the clock trees of the final netlists. The partition takes the busiest of
+the four instances (``u_part0``). SRAMs add only their leakage, since their
+chip enables stay low.
+
+In both activity runs the SRAM models hold their read data at a random
+value, where they would make it unknown after an idle cycle, because an
+unknown net counts no toggles. Nets that stay unknown through the whole
+window are taken as static. In the peak window these are 1.47% of the
+partition's nets: the outputs of 224 maintenance read-data registers that
+the run never loads, and the logic behind them.
+
+10.6 Cross-checks
+-----------------
+
+Scaling each level's sign-off drop by its peak over its workload power
+(1.600 for the partition, 1.589 for the top) gives 3.84% on VDD and 2.89% on
+VSS at 1.25 times. This overstates the partition, whose worst points sit at
+SRAM clock buffers, whose current changes little with the events (2.05 mV at
+the workload's power, 2.12 mV at the peak). The check judges the direct
+figures of section 10.4.
+
+With the activity window over the whole workload run, the same checks give
+the top 126.5 mW and 1.50% (VDD) and 1.10% (VSS), against the sign-off's
+132.9 mW, 1.64% and 1.18%. Scaled to the same power, the top's drops lie 2
+to 4% below the sign-off's. The partition, here ``u_part3`` of the top's
+run where the sign-off runs the partition's own testbench, gives 27.8 mW,
+0.292% and 0.272%, against 29.33 mW, 0.292% and 0.274%.
+
+Before the shift simulation gave activity, the shift check took 0.5 toggles
+a test clock cycle on every scan flop and propagated it through the logic.
+The next table compares the two on the same layouts, as drops at shift
+power.
+
+======== ==== ============= ========== ===========
+level    rail power (mW)    estimate % simulated %
+======== ==== ============= ========== ===========
+tse_part VDD  16.66 / 14.52 0.255      0.054
+tse_part VSS  16.66 / 14.52 0.268      0.046
+tse_top  VDD  74.67 / 65.68 0.908      0.792
+tse_top  VSS  74.67 / 65.68 0.669      0.587
+======== ==== ============= ========== ===========
+
+The power column gives the estimate, then the simulation. The estimate puts
+the logic's power at 7.5 mW in a partition where the simulation finds
+3.2 mW, and its worst drop at (65.7, 141.2) um, where the simulated drop
+stays below 0.38 mV. It puts the clock trees at 0.66 mW against 1.47 mW,
+because the 202 clock gates of a partition are held open in shift. The
+estimate remains available (``scripts/shift_ir --estimate``).
+
+The activity comes from zero-delay simulations, so glitch power is left
+out. Each activity window is one seed of the testbench. The SRAM powers are
+the specification's figures, not measurements. The figures are for the
+typical corner and static drop only.
+
 11. Reference model and vectors
 ===============================
 

@@ -123,6 +123,31 @@ def macro_models(level):
     return [str(model) for model in models]
 
 
+def activity_models(level, folder):
+    """Copies of the SRAM models for activity runs, whose read data holds a
+    random value where the models make it unknown after an idle cycle. An
+    unknown net counts no toggles, so logic behind idle SRAMs would seem
+    quiet."""
+    idle = re.compile(r"rd_out\s*<=\s*\{\d+\{1'bx\}\};")
+    files = []
+    for model in macro_models(level):
+        text = Path(model).read_text()
+        width = re.search(r"output\s+reg\s+\[(\d+):0\]\s+rd_out", text)
+        if not width or not idle.search(text):
+            raise CheckError(f"{model}: no unknown read data to replace")
+        start = (f"  integer activity_bit;\n"
+                 f"  initial\n"
+                 f"    for (activity_bit = 0; activity_bit <= {width.group(1)}; activity_bit = activity_bit + 1)\n"
+                 f"      rd_out[activity_bit] = $random;\n\n")
+        text = idle.sub("rd_out <= rd_out;", text)
+        text = re.sub(r"^endmodule", start + "endmodule", text, count=1, flags=re.M)
+        target = Path(folder) / Path(model).name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(text)
+        files.append(str(target))
+    return files
+
+
 def scan_cells(text):
     return [plain_name(name) for _, name in SCAN_CELL.findall(text)]
 

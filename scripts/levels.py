@@ -3,6 +3,7 @@
 # ============================================================================
 
 import gzip
+import hashlib
 import os
 import re
 import subprocess
@@ -13,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", FLOW_HOME / "platforms/asap7"))
+BUILD = ROOT / "build"
 OUTPUT = ROOT / "build/targets"
 THREADS = int(os.environ.get("TARGET_THREADS", "4"))
 
@@ -33,13 +35,23 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 def level_dir(level):
-    return ROOT / "build" / level
+    return BUILD / level
 
 
 def output_dir(level):
     path = OUTPUT / level
     path.mkdir(parents=True, exist_ok=True)
     return path
+
+
+def set_folders(build=None, output=None):
+    """Points the checks at a copy of the level folders and a folder of
+    their own, for work on frozen layouts."""
+    global BUILD, OUTPUT
+    if build:
+        BUILD = Path(build).resolve()
+    if output:
+        OUTPUT = Path(output).resolve()
 
 
 def macro_lefs(level):
@@ -75,6 +87,16 @@ def require(paths):
     missing = sorted({str(path) for path in paths if not Path(path).is_file()})
     if missing:
         raise CheckError("missing " + ", ".join(missing))
+
+
+def digest(path):
+    """SHA-256 of a file, as the sign-off reports list their inputs."""
+    require([path])
+    value = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            value.update(block)
+    return value.hexdigest()
 
 
 def snapshot(paths):

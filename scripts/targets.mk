@@ -5,11 +5,13 @@
 TARGET_THREADS ?= 4
 export TARGET_THREADS
 
-LEVEL_DEFS := build/tse_part/final.def build/tse_top/final.def
+LEVEL_DEFS        := build/tse_part/final.def build/tse_top/final.def
+SHIFT_ACTIVITY    := $(CHECK_DIR)/scan_shift/tse_top/shift_activity.saif
+WORKLOAD_ACTIVITY := build/targets/workload/tse_top/workload_activity.saif
 
-.PHONY: targets flat-timing slvt-share hold-buffers shift-ir targets-demo
+.PHONY: targets flat-timing slvt-share hold-buffers shift-ir func-ir ir-budget targets-demo
 
-targets: slvt-share hold-buffers flat-timing shift-ir
+targets: slvt-share hold-buffers flat-timing shift-ir func-ir ir-budget
 
 # ----------------------------------------------------------------------------
 #  Checks
@@ -23,19 +25,52 @@ slvt-share: $(LEVEL_DEFS)
 hold-buffers: $(LEVEL_DEFS)
 	scripts/hold_buffers
 
-shift-ir: $(LEVEL_DEFS)
-	scripts/shift_ir
+shift-ir: $(LEVEL_DEFS) $(SHIFT_ACTIVITY)
+	scripts/shift_ir --activity $(SHIFT_ACTIVITY)
+
+func-ir: $(LEVEL_DEFS) $(WORKLOAD_ACTIVITY)
+	scripts/shift_ir --mode func --activity $(WORKLOAD_ACTIVITY)
+
+ir-budget: shift-ir func-ir
+	scripts/ir_budget
+
+# ----------------------------------------------------------------------------
+#  Activity
+# ----------------------------------------------------------------------------
+# The scan shift check writes the shift activity beside its own results. A
+# failed run leaves no file behind, so a later make runs it again.
+$(SHIFT_ACTIVITY): $(LEVEL_DEFS)
+	scripts/scan_shift --level tse_top $(CHECK_OPTIONS) --work $(CHECK_DIR)/scan_shift || { rm -f $@; exit 1; }
+
+$(WORKLOAD_ACTIVITY): $(LEVEL_DEFS)
+	scripts/workload_activity --build $(CHECK_BUILD) --netlists $(CHECK_DIR)/netlists \
+	    --work build/targets/workload || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 #  Failure demonstrations
 # ----------------------------------------------------------------------------
 # Each run gets a bad input or a tighter limit and must fail: every RVT cell
 # turned SLVT, a hold limit below the measured share, a partition instance
-# read without its parasitics, a missing partition SPEF, and IR limits at a
-# tenth of their values.
-targets-demo: $(LEVEL_DEFS)
+# read without its parasitics, a missing partition SPEF, IR limits at a
+# tenth of their values, a missing activity file, a demand that every pin
+# be annotated (the partition's four unconnected adder outputs never are),
+# and the summed IR limit at half its value. The last three must fail for
+# that reason alone, and the budget's needs the results of make targets.
+DEMO_OUT = build/targets/demo
+
+# demo NAME, COMMAND, message that the failure must print
+define target_demo
+	mkdir -p $(DEMO_OUT)
+	$(2) > $(DEMO_OUT)/$(1).log 2>&1; status=$$?; tail -3 $(DEMO_OUT)/$(1).log; \
+	    [ $$status -ne 0 ] && grep -q "$(3)" $(DEMO_OUT)/$(1).log
+endef
+
+targets-demo: $(LEVEL_DEFS) $(SHIFT_ACTIVITY)
 	! scripts/slvt_share --extra-slvt
 	! scripts/hold_buffers --limit 1
 	! scripts/flat_timing --modes func --corners SS --drop-instance u_part2
 	! scripts/flat_timing --modes func --part-spef build/targets/missing.spef
-	! scripts/shift_ir --limit-scale 0.1
+	! scripts/shift_ir --limit-scale 0.1 --activity $(SHIFT_ACTIVITY) --out $(DEMO_OUT)
+	$(call target_demo,missing,scripts/shift_ir --activity $(DEMO_OUT)/missing.saif --out $(DEMO_OUT),is missing)
+	$(call target_demo,annotated,scripts/shift_ir --levels tse_part --min-annotated 100 --activity $(SHIFT_ACTIVITY) --out $(DEMO_OUT),fewer than 100)
+	$(call target_demo,budget,scripts/ir_budget --limit-scale 0.5,MISSED)

@@ -132,96 +132,117 @@ reason = "scan flops, chains and lockup latches are added after placement, so th
 # ----------------------------------------------------------------------------
 #  Power
 # ----------------------------------------------------------------------------
-# Each bump feeds the two M9 straps of its own net under its 16 um pad, at
-# four points 4 um apart on each. Bump centres lie on a 50 um pitch from
-# (26.08, 26.08), VDD and VSS in a checkerboard. The straps lie on a 10 um
-# pitch, VDD 2.5 um west of a bump centre and 7.5 um east of it, VSS 2.5 um
-# east and 7.5 um west. The row at 226.08 um is left out, because its pads
-# would cross the die's north edge at 232.47 um.
+# Each bump feeds the M9 straps of its own net that lie within 6 um of its
+# centre, under its 16 um pad, at four points 4 um apart on each. Bump
+# centres lie on a 50 um pitch from (26.08, 26.08), VDD and VSS in a
+# checkerboard. The nets' straps alternate every 2.5 um, so a VDD bump feeds
+# its straps 2.5 um west and east of the centre, and a VSS bump those on
+# the centre and 5 um west and east. The row at 226.08 um is left out,
+# because its pads would cross the die's north edge at 232.47 um.
 [power]
 mode     = "func"
 workload = "test=workload"
 sources.VDD = [
     ["M9",  23.58,  20.08], ["M9",  23.58,  24.08], ["M9",  23.58,  28.08], ["M9",  23.58,  32.08],
-    ["M9",  33.58,  20.08], ["M9",  33.58,  24.08], ["M9",  33.58,  28.08], ["M9",  33.58,  32.08],
+    ["M9",  28.58,  20.08], ["M9",  28.58,  24.08], ["M9",  28.58,  28.08], ["M9",  28.58,  32.08],
     ["M9",  23.58, 120.08], ["M9",  23.58, 124.08], ["M9",  23.58, 128.08], ["M9",  23.58, 132.08],
-    ["M9",  33.58, 120.08], ["M9",  33.58, 124.08], ["M9",  33.58, 128.08], ["M9",  33.58, 132.08],
+    ["M9",  28.58, 120.08], ["M9",  28.58, 124.08], ["M9",  28.58, 128.08], ["M9",  28.58, 132.08],
     ["M9",  73.58,  70.08], ["M9",  73.58,  74.08], ["M9",  73.58,  78.08], ["M9",  73.58,  82.08],
-    ["M9",  83.58,  70.08], ["M9",  83.58,  74.08], ["M9",  83.58,  78.08], ["M9",  83.58,  82.08],
+    ["M9",  78.58,  70.08], ["M9",  78.58,  74.08], ["M9",  78.58,  78.08], ["M9",  78.58,  82.08],
     ["M9",  73.58, 170.08], ["M9",  73.58, 174.08], ["M9",  73.58, 178.08], ["M9",  73.58, 182.08],
-    ["M9",  83.58, 170.08], ["M9",  83.58, 174.08], ["M9",  83.58, 178.08], ["M9",  83.58, 182.08],
+    ["M9",  78.58, 170.08], ["M9",  78.58, 174.08], ["M9",  78.58, 178.08], ["M9",  78.58, 182.08],
     ["M9", 123.58,  20.08], ["M9", 123.58,  24.08], ["M9", 123.58,  28.08], ["M9", 123.58,  32.08],
-    ["M9", 133.58,  20.08], ["M9", 133.58,  24.08], ["M9", 133.58,  28.08], ["M9", 133.58,  32.08],
+    ["M9", 128.58,  20.08], ["M9", 128.58,  24.08], ["M9", 128.58,  28.08], ["M9", 128.58,  32.08],
     ["M9", 123.58, 120.08], ["M9", 123.58, 124.08], ["M9", 123.58, 128.08], ["M9", 123.58, 132.08],
-    ["M9", 133.58, 120.08], ["M9", 133.58, 124.08], ["M9", 133.58, 128.08], ["M9", 133.58, 132.08],
+    ["M9", 128.58, 120.08], ["M9", 128.58, 124.08], ["M9", 128.58, 128.08], ["M9", 128.58, 132.08],
     ["M9", 173.58,  70.08], ["M9", 173.58,  74.08], ["M9", 173.58,  78.08], ["M9", 173.58,  82.08],
-    ["M9", 183.58,  70.08], ["M9", 183.58,  74.08], ["M9", 183.58,  78.08], ["M9", 183.58,  82.08],
+    ["M9", 178.58,  70.08], ["M9", 178.58,  74.08], ["M9", 178.58,  78.08], ["M9", 178.58,  82.08],
     ["M9", 173.58, 170.08], ["M9", 173.58, 174.08], ["M9", 173.58, 178.08], ["M9", 173.58, 182.08],
-    ["M9", 183.58, 170.08], ["M9", 183.58, 174.08], ["M9", 183.58, 178.08], ["M9", 183.58, 182.08],
+    ["M9", 178.58, 170.08], ["M9", 178.58, 174.08], ["M9", 178.58, 178.08], ["M9", 178.58, 182.08],
     ["M9", 223.58,  20.08], ["M9", 223.58,  24.08], ["M9", 223.58,  28.08], ["M9", 223.58,  32.08],
-    ["M9", 233.58,  20.08], ["M9", 233.58,  24.08], ["M9", 233.58,  28.08], ["M9", 233.58,  32.08],
+    ["M9", 228.58,  20.08], ["M9", 228.58,  24.08], ["M9", 228.58,  28.08], ["M9", 228.58,  32.08],
     ["M9", 223.58, 120.08], ["M9", 223.58, 124.08], ["M9", 223.58, 128.08], ["M9", 223.58, 132.08],
-    ["M9", 233.58, 120.08], ["M9", 233.58, 124.08], ["M9", 233.58, 128.08], ["M9", 233.58, 132.08],
+    ["M9", 228.58, 120.08], ["M9", 228.58, 124.08], ["M9", 228.58, 128.08], ["M9", 228.58, 132.08],
     ["M9", 273.58,  70.08], ["M9", 273.58,  74.08], ["M9", 273.58,  78.08], ["M9", 273.58,  82.08],
-    ["M9", 283.58,  70.08], ["M9", 283.58,  74.08], ["M9", 283.58,  78.08], ["M9", 283.58,  82.08],
+    ["M9", 278.58,  70.08], ["M9", 278.58,  74.08], ["M9", 278.58,  78.08], ["M9", 278.58,  82.08],
     ["M9", 273.58, 170.08], ["M9", 273.58, 174.08], ["M9", 273.58, 178.08], ["M9", 273.58, 182.08],
-    ["M9", 283.58, 170.08], ["M9", 283.58, 174.08], ["M9", 283.58, 178.08], ["M9", 283.58, 182.08],
+    ["M9", 278.58, 170.08], ["M9", 278.58, 174.08], ["M9", 278.58, 178.08], ["M9", 278.58, 182.08],
     ["M9", 323.58,  20.08], ["M9", 323.58,  24.08], ["M9", 323.58,  28.08], ["M9", 323.58,  32.08],
-    ["M9", 333.58,  20.08], ["M9", 333.58,  24.08], ["M9", 333.58,  28.08], ["M9", 333.58,  32.08],
+    ["M9", 328.58,  20.08], ["M9", 328.58,  24.08], ["M9", 328.58,  28.08], ["M9", 328.58,  32.08],
     ["M9", 323.58, 120.08], ["M9", 323.58, 124.08], ["M9", 323.58, 128.08], ["M9", 323.58, 132.08],
-    ["M9", 333.58, 120.08], ["M9", 333.58, 124.08], ["M9", 333.58, 128.08], ["M9", 333.58, 132.08],
+    ["M9", 328.58, 120.08], ["M9", 328.58, 124.08], ["M9", 328.58, 128.08], ["M9", 328.58, 132.08],
     ["M9", 373.58,  70.08], ["M9", 373.58,  74.08], ["M9", 373.58,  78.08], ["M9", 373.58,  82.08],
-    ["M9", 383.58,  70.08], ["M9", 383.58,  74.08], ["M9", 383.58,  78.08], ["M9", 383.58,  82.08],
+    ["M9", 378.58,  70.08], ["M9", 378.58,  74.08], ["M9", 378.58,  78.08], ["M9", 378.58,  82.08],
     ["M9", 373.58, 170.08], ["M9", 373.58, 174.08], ["M9", 373.58, 178.08], ["M9", 373.58, 182.08],
-    ["M9", 383.58, 170.08], ["M9", 383.58, 174.08], ["M9", 383.58, 178.08], ["M9", 383.58, 182.08],
+    ["M9", 378.58, 170.08], ["M9", 378.58, 174.08], ["M9", 378.58, 178.08], ["M9", 378.58, 182.08],
     ["M9", 423.58,  20.08], ["M9", 423.58,  24.08], ["M9", 423.58,  28.08], ["M9", 423.58,  32.08],
-    ["M9", 433.58,  20.08], ["M9", 433.58,  24.08], ["M9", 433.58,  28.08], ["M9", 433.58,  32.08],
+    ["M9", 428.58,  20.08], ["M9", 428.58,  24.08], ["M9", 428.58,  28.08], ["M9", 428.58,  32.08],
     ["M9", 423.58, 120.08], ["M9", 423.58, 124.08], ["M9", 423.58, 128.08], ["M9", 423.58, 132.08],
-    ["M9", 433.58, 120.08], ["M9", 433.58, 124.08], ["M9", 433.58, 128.08], ["M9", 433.58, 132.08],
+    ["M9", 428.58, 120.08], ["M9", 428.58, 124.08], ["M9", 428.58, 128.08], ["M9", 428.58, 132.08],
     ["M9", 473.58,  70.08], ["M9", 473.58,  74.08], ["M9", 473.58,  78.08], ["M9", 473.58,  82.08],
-    ["M9", 483.58,  70.08], ["M9", 483.58,  74.08], ["M9", 483.58,  78.08], ["M9", 483.58,  82.08],
+    ["M9", 478.58,  70.08], ["M9", 478.58,  74.08], ["M9", 478.58,  78.08], ["M9", 478.58,  82.08],
     ["M9", 473.58, 170.08], ["M9", 473.58, 174.08], ["M9", 473.58, 178.08], ["M9", 473.58, 182.08],
-    ["M9", 483.58, 170.08], ["M9", 483.58, 174.08], ["M9", 483.58, 178.08], ["M9", 483.58, 182.08],
+    ["M9", 478.58, 170.08], ["M9", 478.58, 174.08], ["M9", 478.58, 178.08], ["M9", 478.58, 182.08]
 ]
 sources.VSS = [
-    ["M9",  18.58,  70.08], ["M9",  18.58,  74.08], ["M9",  18.58,  78.08], ["M9",  18.58,  82.08],
-    ["M9",  28.58,  70.08], ["M9",  28.58,  74.08], ["M9",  28.58,  78.08], ["M9",  28.58,  82.08],
-    ["M9",  18.58, 170.08], ["M9",  18.58, 174.08], ["M9",  18.58, 178.08], ["M9",  18.58, 182.08],
-    ["M9",  28.58, 170.08], ["M9",  28.58, 174.08], ["M9",  28.58, 178.08], ["M9",  28.58, 182.08],
-    ["M9",  68.58,  20.08], ["M9",  68.58,  24.08], ["M9",  68.58,  28.08], ["M9",  68.58,  32.08],
-    ["M9",  78.58,  20.08], ["M9",  78.58,  24.08], ["M9",  78.58,  28.08], ["M9",  78.58,  32.08],
-    ["M9",  68.58, 120.08], ["M9",  68.58, 124.08], ["M9",  68.58, 128.08], ["M9",  68.58, 132.08],
-    ["M9",  78.58, 120.08], ["M9",  78.58, 124.08], ["M9",  78.58, 128.08], ["M9",  78.58, 132.08],
-    ["M9", 118.58,  70.08], ["M9", 118.58,  74.08], ["M9", 118.58,  78.08], ["M9", 118.58,  82.08],
-    ["M9", 128.58,  70.08], ["M9", 128.58,  74.08], ["M9", 128.58,  78.08], ["M9", 128.58,  82.08],
-    ["M9", 118.58, 170.08], ["M9", 118.58, 174.08], ["M9", 118.58, 178.08], ["M9", 118.58, 182.08],
-    ["M9", 128.58, 170.08], ["M9", 128.58, 174.08], ["M9", 128.58, 178.08], ["M9", 128.58, 182.08],
-    ["M9", 168.58,  20.08], ["M9", 168.58,  24.08], ["M9", 168.58,  28.08], ["M9", 168.58,  32.08],
-    ["M9", 178.58,  20.08], ["M9", 178.58,  24.08], ["M9", 178.58,  28.08], ["M9", 178.58,  32.08],
-    ["M9", 168.58, 120.08], ["M9", 168.58, 124.08], ["M9", 168.58, 128.08], ["M9", 168.58, 132.08],
-    ["M9", 178.58, 120.08], ["M9", 178.58, 124.08], ["M9", 178.58, 128.08], ["M9", 178.58, 132.08],
-    ["M9", 218.58,  70.08], ["M9", 218.58,  74.08], ["M9", 218.58,  78.08], ["M9", 218.58,  82.08],
-    ["M9", 228.58,  70.08], ["M9", 228.58,  74.08], ["M9", 228.58,  78.08], ["M9", 228.58,  82.08],
-    ["M9", 218.58, 170.08], ["M9", 218.58, 174.08], ["M9", 218.58, 178.08], ["M9", 218.58, 182.08],
-    ["M9", 228.58, 170.08], ["M9", 228.58, 174.08], ["M9", 228.58, 178.08], ["M9", 228.58, 182.08],
-    ["M9", 268.58,  20.08], ["M9", 268.58,  24.08], ["M9", 268.58,  28.08], ["M9", 268.58,  32.08],
-    ["M9", 278.58,  20.08], ["M9", 278.58,  24.08], ["M9", 278.58,  28.08], ["M9", 278.58,  32.08],
-    ["M9", 268.58, 120.08], ["M9", 268.58, 124.08], ["M9", 268.58, 128.08], ["M9", 268.58, 132.08],
-    ["M9", 278.58, 120.08], ["M9", 278.58, 124.08], ["M9", 278.58, 128.08], ["M9", 278.58, 132.08],
-    ["M9", 318.58,  70.08], ["M9", 318.58,  74.08], ["M9", 318.58,  78.08], ["M9", 318.58,  82.08],
-    ["M9", 328.58,  70.08], ["M9", 328.58,  74.08], ["M9", 328.58,  78.08], ["M9", 328.58,  82.08],
-    ["M9", 318.58, 170.08], ["M9", 318.58, 174.08], ["M9", 318.58, 178.08], ["M9", 318.58, 182.08],
-    ["M9", 328.58, 170.08], ["M9", 328.58, 174.08], ["M9", 328.58, 178.08], ["M9", 328.58, 182.08],
-    ["M9", 368.58,  20.08], ["M9", 368.58,  24.08], ["M9", 368.58,  28.08], ["M9", 368.58,  32.08],
-    ["M9", 378.58,  20.08], ["M9", 378.58,  24.08], ["M9", 378.58,  28.08], ["M9", 378.58,  32.08],
-    ["M9", 368.58, 120.08], ["M9", 368.58, 124.08], ["M9", 368.58, 128.08], ["M9", 368.58, 132.08],
-    ["M9", 378.58, 120.08], ["M9", 378.58, 124.08], ["M9", 378.58, 128.08], ["M9", 378.58, 132.08],
-    ["M9", 418.58,  70.08], ["M9", 418.58,  74.08], ["M9", 418.58,  78.08], ["M9", 418.58,  82.08],
-    ["M9", 428.58,  70.08], ["M9", 428.58,  74.08], ["M9", 428.58,  78.08], ["M9", 428.58,  82.08],
-    ["M9", 418.58, 170.08], ["M9", 418.58, 174.08], ["M9", 418.58, 178.08], ["M9", 418.58, 182.08],
-    ["M9", 428.58, 170.08], ["M9", 428.58, 174.08], ["M9", 428.58, 178.08], ["M9", 428.58, 182.08],
-    ["M9", 468.58,  20.08], ["M9", 468.58,  24.08], ["M9", 468.58,  28.08], ["M9", 468.58,  32.08],
-    ["M9", 478.58,  20.08], ["M9", 478.58,  24.08], ["M9", 478.58,  28.08], ["M9", 478.58,  32.08],
-    ["M9", 468.58, 120.08], ["M9", 468.58, 124.08], ["M9", 468.58, 128.08], ["M9", 468.58, 132.08],
-    ["M9", 478.58, 120.08], ["M9", 478.58, 124.08], ["M9", 478.58, 128.08], ["M9", 478.58, 132.08],
+    ["M9",  21.08,  70.08], ["M9",  21.08,  74.08], ["M9",  21.08,  78.08], ["M9",  21.08,  82.08],
+    ["M9",  26.08,  70.08], ["M9",  26.08,  74.08], ["M9",  26.08,  78.08], ["M9",  26.08,  82.08],
+    ["M9",  31.08,  70.08], ["M9",  31.08,  74.08], ["M9",  31.08,  78.08], ["M9",  31.08,  82.08],
+    ["M9",  21.08, 170.08], ["M9",  21.08, 174.08], ["M9",  21.08, 178.08], ["M9",  21.08, 182.08],
+    ["M9",  26.08, 170.08], ["M9",  26.08, 174.08], ["M9",  26.08, 178.08], ["M9",  26.08, 182.08],
+    ["M9",  31.08, 170.08], ["M9",  31.08, 174.08], ["M9",  31.08, 178.08], ["M9",  31.08, 182.08],
+    ["M9",  71.08,  20.08], ["M9",  71.08,  24.08], ["M9",  71.08,  28.08], ["M9",  71.08,  32.08],
+    ["M9",  76.08,  20.08], ["M9",  76.08,  24.08], ["M9",  76.08,  28.08], ["M9",  76.08,  32.08],
+    ["M9",  81.08,  20.08], ["M9",  81.08,  24.08], ["M9",  81.08,  28.08], ["M9",  81.08,  32.08],
+    ["M9",  71.08, 120.08], ["M9",  71.08, 124.08], ["M9",  71.08, 128.08], ["M9",  71.08, 132.08],
+    ["M9",  76.08, 120.08], ["M9",  76.08, 124.08], ["M9",  76.08, 128.08], ["M9",  76.08, 132.08],
+    ["M9",  81.08, 120.08], ["M9",  81.08, 124.08], ["M9",  81.08, 128.08], ["M9",  81.08, 132.08],
+    ["M9", 121.08,  70.08], ["M9", 121.08,  74.08], ["M9", 121.08,  78.08], ["M9", 121.08,  82.08],
+    ["M9", 126.08,  70.08], ["M9", 126.08,  74.08], ["M9", 126.08,  78.08], ["M9", 126.08,  82.08],
+    ["M9", 131.08,  70.08], ["M9", 131.08,  74.08], ["M9", 131.08,  78.08], ["M9", 131.08,  82.08],
+    ["M9", 121.08, 170.08], ["M9", 121.08, 174.08], ["M9", 121.08, 178.08], ["M9", 121.08, 182.08],
+    ["M9", 126.08, 170.08], ["M9", 126.08, 174.08], ["M9", 126.08, 178.08], ["M9", 126.08, 182.08],
+    ["M9", 131.08, 170.08], ["M9", 131.08, 174.08], ["M9", 131.08, 178.08], ["M9", 131.08, 182.08],
+    ["M9", 171.08,  20.08], ["M9", 171.08,  24.08], ["M9", 171.08,  28.08], ["M9", 171.08,  32.08],
+    ["M9", 176.08,  20.08], ["M9", 176.08,  24.08], ["M9", 176.08,  28.08], ["M9", 176.08,  32.08],
+    ["M9", 181.08,  20.08], ["M9", 181.08,  24.08], ["M9", 181.08,  28.08], ["M9", 181.08,  32.08],
+    ["M9", 171.08, 120.08], ["M9", 171.08, 124.08], ["M9", 171.08, 128.08], ["M9", 171.08, 132.08],
+    ["M9", 176.08, 120.08], ["M9", 176.08, 124.08], ["M9", 176.08, 128.08], ["M9", 176.08, 132.08],
+    ["M9", 181.08, 120.08], ["M9", 181.08, 124.08], ["M9", 181.08, 128.08], ["M9", 181.08, 132.08],
+    ["M9", 221.08,  70.08], ["M9", 221.08,  74.08], ["M9", 221.08,  78.08], ["M9", 221.08,  82.08],
+    ["M9", 226.08,  70.08], ["M9", 226.08,  74.08], ["M9", 226.08,  78.08], ["M9", 226.08,  82.08],
+    ["M9", 231.08,  70.08], ["M9", 231.08,  74.08], ["M9", 231.08,  78.08], ["M9", 231.08,  82.08],
+    ["M9", 221.08, 170.08], ["M9", 221.08, 174.08], ["M9", 221.08, 178.08], ["M9", 221.08, 182.08],
+    ["M9", 226.08, 170.08], ["M9", 226.08, 174.08], ["M9", 226.08, 178.08], ["M9", 226.08, 182.08],
+    ["M9", 231.08, 170.08], ["M9", 231.08, 174.08], ["M9", 231.08, 178.08], ["M9", 231.08, 182.08],
+    ["M9", 271.08,  20.08], ["M9", 271.08,  24.08], ["M9", 271.08,  28.08], ["M9", 271.08,  32.08],
+    ["M9", 276.08,  20.08], ["M9", 276.08,  24.08], ["M9", 276.08,  28.08], ["M9", 276.08,  32.08],
+    ["M9", 281.08,  20.08], ["M9", 281.08,  24.08], ["M9", 281.08,  28.08], ["M9", 281.08,  32.08],
+    ["M9", 271.08, 120.08], ["M9", 271.08, 124.08], ["M9", 271.08, 128.08], ["M9", 271.08, 132.08],
+    ["M9", 276.08, 120.08], ["M9", 276.08, 124.08], ["M9", 276.08, 128.08], ["M9", 276.08, 132.08],
+    ["M9", 281.08, 120.08], ["M9", 281.08, 124.08], ["M9", 281.08, 128.08], ["M9", 281.08, 132.08],
+    ["M9", 321.08,  70.08], ["M9", 321.08,  74.08], ["M9", 321.08,  78.08], ["M9", 321.08,  82.08],
+    ["M9", 326.08,  70.08], ["M9", 326.08,  74.08], ["M9", 326.08,  78.08], ["M9", 326.08,  82.08],
+    ["M9", 331.08,  70.08], ["M9", 331.08,  74.08], ["M9", 331.08,  78.08], ["M9", 331.08,  82.08],
+    ["M9", 321.08, 170.08], ["M9", 321.08, 174.08], ["M9", 321.08, 178.08], ["M9", 321.08, 182.08],
+    ["M9", 326.08, 170.08], ["M9", 326.08, 174.08], ["M9", 326.08, 178.08], ["M9", 326.08, 182.08],
+    ["M9", 331.08, 170.08], ["M9", 331.08, 174.08], ["M9", 331.08, 178.08], ["M9", 331.08, 182.08],
+    ["M9", 371.08,  20.08], ["M9", 371.08,  24.08], ["M9", 371.08,  28.08], ["M9", 371.08,  32.08],
+    ["M9", 376.08,  20.08], ["M9", 376.08,  24.08], ["M9", 376.08,  28.08], ["M9", 376.08,  32.08],
+    ["M9", 381.08,  20.08], ["M9", 381.08,  24.08], ["M9", 381.08,  28.08], ["M9", 381.08,  32.08],
+    ["M9", 371.08, 120.08], ["M9", 371.08, 124.08], ["M9", 371.08, 128.08], ["M9", 371.08, 132.08],
+    ["M9", 376.08, 120.08], ["M9", 376.08, 124.08], ["M9", 376.08, 128.08], ["M9", 376.08, 132.08],
+    ["M9", 381.08, 120.08], ["M9", 381.08, 124.08], ["M9", 381.08, 128.08], ["M9", 381.08, 132.08],
+    ["M9", 421.08,  70.08], ["M9", 421.08,  74.08], ["M9", 421.08,  78.08], ["M9", 421.08,  82.08],
+    ["M9", 426.08,  70.08], ["M9", 426.08,  74.08], ["M9", 426.08,  78.08], ["M9", 426.08,  82.08],
+    ["M9", 431.08,  70.08], ["M9", 431.08,  74.08], ["M9", 431.08,  78.08], ["M9", 431.08,  82.08],
+    ["M9", 421.08, 170.08], ["M9", 421.08, 174.08], ["M9", 421.08, 178.08], ["M9", 421.08, 182.08],
+    ["M9", 426.08, 170.08], ["M9", 426.08, 174.08], ["M9", 426.08, 178.08], ["M9", 426.08, 182.08],
+    ["M9", 431.08, 170.08], ["M9", 431.08, 174.08], ["M9", 431.08, 178.08], ["M9", 431.08, 182.08],
+    ["M9", 471.08,  20.08], ["M9", 471.08,  24.08], ["M9", 471.08,  28.08], ["M9", 471.08,  32.08],
+    ["M9", 476.08,  20.08], ["M9", 476.08,  24.08], ["M9", 476.08,  28.08], ["M9", 476.08,  32.08],
+    ["M9", 481.08,  20.08], ["M9", 481.08,  24.08], ["M9", 481.08,  28.08], ["M9", 481.08,  32.08],
+    ["M9", 471.08, 120.08], ["M9", 471.08, 124.08], ["M9", 471.08, 128.08], ["M9", 471.08, 132.08],
+    ["M9", 476.08, 120.08], ["M9", 476.08, 124.08], ["M9", 476.08, 128.08], ["M9", 476.08, 132.08],
+    ["M9", 481.08, 120.08], ["M9", 481.08, 124.08], ["M9", 481.08, 128.08], ["M9", 481.08, 132.08]
 ]

@@ -218,4 +218,21 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
             }
         }
     }
+
+    # The top's M7 runs over the partitions, whose own layers end at M6. Along
+    # the two partition edges that face the SRAM columns, global routing ran
+    # column nets down M7 just inside the edge and then turned them where no
+    # lower layer is free, which left congestion markers on edges of no
+    # capacity. M7 is kept clear over the outer 1.5 um of those edges.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set edge_clearance [expr {round(1.5 * $dbu)}]
+    set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+                        [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "tse_part" ? $inst : [continue]}}]]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set first [[lindex $partitions 0] getBBox]
+    set last [[lindex $partitions end] getBBox]
+    odb::dbObstruction_create $block $layer [$first xMin] [$first yMin] \
+        [expr {[$first xMin] + $edge_clearance}] [$first yMax]
+    odb::dbObstruction_create $block $layer [expr {[$last xMax] - $edge_clearance}] [$last yMin] \
+        [$last xMax] [$last yMax]
 }

@@ -43,9 +43,10 @@ times and holds 887,324 instances of 252 cells and 684,490 shapes in both
 files.
 
 The constraint files are copied as sign-off reads them. Each sources the
-sign-off helper ``/opt/signoff/sdc.tcl`` by its absolute path, so the helper
-is copied beside them. A tool that reads the files elsewhere needs the helper
-at that path or a changed ``source`` line in its own copy. The helper places
+sign-off helper ``/opt/signoff/sdc.tcl`` by its absolute path. The helper is
+installed with the sign-off command and is not copied, so a tool that reads
+the files elsewhere needs the helper at that path or a changed ``source``
+line in its own copy. The helper places
 the port delays at the mean clock arrival of the level's own registers, which
 it measures on the loaded layout, so the files serve the block's own layout
 and not a chip that reads the block's timing view.

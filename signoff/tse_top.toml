@@ -132,57 +132,97 @@ reason = "scan flops, chains and lockup latches are added after placement, so th
 # ----------------------------------------------------------------------------
 #  Power
 # ----------------------------------------------------------------------------
-# Each bump feeds the M9 straps of its own net that lie within 6 um of its
-# centre, under its 16 um pad, at four points 4 um apart on each. Bump
-# centres lie on a 50 um pitch from (26.08, 26.08), VDD and VSS in a
-# checkerboard. The nets' straps alternate every 2.5 um, so a VDD bump feeds
-# its straps 2.5 um west and east of the centre, and a VSS bump those on
-# the centre and 5 um west and east. The row at 226.08 um is left out,
-# because its pads would cross the die's north edge at 232.47 um.
+# Each bump feeds the M9 straps of its own net whose centres lie under its
+# 16 um pad, at four points 4 um apart on each. Bump centres lie on a 50 um
+# pitch from (26.08, 26.08), VDD and VSS in a checkerboard. The nets'
+# straps alternate every 2.5 um, so a VDD bump feeds its straps 2.5 and
+# 7.5 um west and east of the centre, and a VSS bump those on the centre and
+# 5 um west and east. The row at 226.08 um is left out, because its pads
+# would cross the die's north edge at 232.47 um.
 [power]
 mode     = "func"
 workload = "test=workload"
 sources.VDD = [
+    ["M9",  18.58,  20.08], ["M9",  18.58,  24.08], ["M9",  18.58,  28.08], ["M9",  18.58,  32.08],
     ["M9",  23.58,  20.08], ["M9",  23.58,  24.08], ["M9",  23.58,  28.08], ["M9",  23.58,  32.08],
     ["M9",  28.58,  20.08], ["M9",  28.58,  24.08], ["M9",  28.58,  28.08], ["M9",  28.58,  32.08],
+    ["M9",  33.58,  20.08], ["M9",  33.58,  24.08], ["M9",  33.58,  28.08], ["M9",  33.58,  32.08],
+    ["M9",  18.58, 120.08], ["M9",  18.58, 124.08], ["M9",  18.58, 128.08], ["M9",  18.58, 132.08],
     ["M9",  23.58, 120.08], ["M9",  23.58, 124.08], ["M9",  23.58, 128.08], ["M9",  23.58, 132.08],
     ["M9",  28.58, 120.08], ["M9",  28.58, 124.08], ["M9",  28.58, 128.08], ["M9",  28.58, 132.08],
+    ["M9",  33.58, 120.08], ["M9",  33.58, 124.08], ["M9",  33.58, 128.08], ["M9",  33.58, 132.08],
+    ["M9",  68.58,  70.08], ["M9",  68.58,  74.08], ["M9",  68.58,  78.08], ["M9",  68.58,  82.08],
     ["M9",  73.58,  70.08], ["M9",  73.58,  74.08], ["M9",  73.58,  78.08], ["M9",  73.58,  82.08],
     ["M9",  78.58,  70.08], ["M9",  78.58,  74.08], ["M9",  78.58,  78.08], ["M9",  78.58,  82.08],
+    ["M9",  83.58,  70.08], ["M9",  83.58,  74.08], ["M9",  83.58,  78.08], ["M9",  83.58,  82.08],
+    ["M9",  68.58, 170.08], ["M9",  68.58, 174.08], ["M9",  68.58, 178.08], ["M9",  68.58, 182.08],
     ["M9",  73.58, 170.08], ["M9",  73.58, 174.08], ["M9",  73.58, 178.08], ["M9",  73.58, 182.08],
     ["M9",  78.58, 170.08], ["M9",  78.58, 174.08], ["M9",  78.58, 178.08], ["M9",  78.58, 182.08],
+    ["M9",  83.58, 170.08], ["M9",  83.58, 174.08], ["M9",  83.58, 178.08], ["M9",  83.58, 182.08],
+    ["M9", 118.58,  20.08], ["M9", 118.58,  24.08], ["M9", 118.58,  28.08], ["M9", 118.58,  32.08],
     ["M9", 123.58,  20.08], ["M9", 123.58,  24.08], ["M9", 123.58,  28.08], ["M9", 123.58,  32.08],
     ["M9", 128.58,  20.08], ["M9", 128.58,  24.08], ["M9", 128.58,  28.08], ["M9", 128.58,  32.08],
+    ["M9", 133.58,  20.08], ["M9", 133.58,  24.08], ["M9", 133.58,  28.08], ["M9", 133.58,  32.08],
+    ["M9", 118.58, 120.08], ["M9", 118.58, 124.08], ["M9", 118.58, 128.08], ["M9", 118.58, 132.08],
     ["M9", 123.58, 120.08], ["M9", 123.58, 124.08], ["M9", 123.58, 128.08], ["M9", 123.58, 132.08],
     ["M9", 128.58, 120.08], ["M9", 128.58, 124.08], ["M9", 128.58, 128.08], ["M9", 128.58, 132.08],
+    ["M9", 133.58, 120.08], ["M9", 133.58, 124.08], ["M9", 133.58, 128.08], ["M9", 133.58, 132.08],
+    ["M9", 168.58,  70.08], ["M9", 168.58,  74.08], ["M9", 168.58,  78.08], ["M9", 168.58,  82.08],
     ["M9", 173.58,  70.08], ["M9", 173.58,  74.08], ["M9", 173.58,  78.08], ["M9", 173.58,  82.08],
     ["M9", 178.58,  70.08], ["M9", 178.58,  74.08], ["M9", 178.58,  78.08], ["M9", 178.58,  82.08],
+    ["M9", 183.58,  70.08], ["M9", 183.58,  74.08], ["M9", 183.58,  78.08], ["M9", 183.58,  82.08],
+    ["M9", 168.58, 170.08], ["M9", 168.58, 174.08], ["M9", 168.58, 178.08], ["M9", 168.58, 182.08],
     ["M9", 173.58, 170.08], ["M9", 173.58, 174.08], ["M9", 173.58, 178.08], ["M9", 173.58, 182.08],
     ["M9", 178.58, 170.08], ["M9", 178.58, 174.08], ["M9", 178.58, 178.08], ["M9", 178.58, 182.08],
+    ["M9", 183.58, 170.08], ["M9", 183.58, 174.08], ["M9", 183.58, 178.08], ["M9", 183.58, 182.08],
+    ["M9", 218.58,  20.08], ["M9", 218.58,  24.08], ["M9", 218.58,  28.08], ["M9", 218.58,  32.08],
     ["M9", 223.58,  20.08], ["M9", 223.58,  24.08], ["M9", 223.58,  28.08], ["M9", 223.58,  32.08],
     ["M9", 228.58,  20.08], ["M9", 228.58,  24.08], ["M9", 228.58,  28.08], ["M9", 228.58,  32.08],
+    ["M9", 233.58,  20.08], ["M9", 233.58,  24.08], ["M9", 233.58,  28.08], ["M9", 233.58,  32.08],
+    ["M9", 218.58, 120.08], ["M9", 218.58, 124.08], ["M9", 218.58, 128.08], ["M9", 218.58, 132.08],
     ["M9", 223.58, 120.08], ["M9", 223.58, 124.08], ["M9", 223.58, 128.08], ["M9", 223.58, 132.08],
     ["M9", 228.58, 120.08], ["M9", 228.58, 124.08], ["M9", 228.58, 128.08], ["M9", 228.58, 132.08],
+    ["M9", 233.58, 120.08], ["M9", 233.58, 124.08], ["M9", 233.58, 128.08], ["M9", 233.58, 132.08],
+    ["M9", 268.58,  70.08], ["M9", 268.58,  74.08], ["M9", 268.58,  78.08], ["M9", 268.58,  82.08],
     ["M9", 273.58,  70.08], ["M9", 273.58,  74.08], ["M9", 273.58,  78.08], ["M9", 273.58,  82.08],
     ["M9", 278.58,  70.08], ["M9", 278.58,  74.08], ["M9", 278.58,  78.08], ["M9", 278.58,  82.08],
+    ["M9", 283.58,  70.08], ["M9", 283.58,  74.08], ["M9", 283.58,  78.08], ["M9", 283.58,  82.08],
+    ["M9", 268.58, 170.08], ["M9", 268.58, 174.08], ["M9", 268.58, 178.08], ["M9", 268.58, 182.08],
     ["M9", 273.58, 170.08], ["M9", 273.58, 174.08], ["M9", 273.58, 178.08], ["M9", 273.58, 182.08],
     ["M9", 278.58, 170.08], ["M9", 278.58, 174.08], ["M9", 278.58, 178.08], ["M9", 278.58, 182.08],
+    ["M9", 283.58, 170.08], ["M9", 283.58, 174.08], ["M9", 283.58, 178.08], ["M9", 283.58, 182.08],
+    ["M9", 318.58,  20.08], ["M9", 318.58,  24.08], ["M9", 318.58,  28.08], ["M9", 318.58,  32.08],
     ["M9", 323.58,  20.08], ["M9", 323.58,  24.08], ["M9", 323.58,  28.08], ["M9", 323.58,  32.08],
     ["M9", 328.58,  20.08], ["M9", 328.58,  24.08], ["M9", 328.58,  28.08], ["M9", 328.58,  32.08],
+    ["M9", 333.58,  20.08], ["M9", 333.58,  24.08], ["M9", 333.58,  28.08], ["M9", 333.58,  32.08],
+    ["M9", 318.58, 120.08], ["M9", 318.58, 124.08], ["M9", 318.58, 128.08], ["M9", 318.58, 132.08],
     ["M9", 323.58, 120.08], ["M9", 323.58, 124.08], ["M9", 323.58, 128.08], ["M9", 323.58, 132.08],
     ["M9", 328.58, 120.08], ["M9", 328.58, 124.08], ["M9", 328.58, 128.08], ["M9", 328.58, 132.08],
+    ["M9", 333.58, 120.08], ["M9", 333.58, 124.08], ["M9", 333.58, 128.08], ["M9", 333.58, 132.08],
+    ["M9", 368.58,  70.08], ["M9", 368.58,  74.08], ["M9", 368.58,  78.08], ["M9", 368.58,  82.08],
     ["M9", 373.58,  70.08], ["M9", 373.58,  74.08], ["M9", 373.58,  78.08], ["M9", 373.58,  82.08],
     ["M9", 378.58,  70.08], ["M9", 378.58,  74.08], ["M9", 378.58,  78.08], ["M9", 378.58,  82.08],
+    ["M9", 383.58,  70.08], ["M9", 383.58,  74.08], ["M9", 383.58,  78.08], ["M9", 383.58,  82.08],
+    ["M9", 368.58, 170.08], ["M9", 368.58, 174.08], ["M9", 368.58, 178.08], ["M9", 368.58, 182.08],
     ["M9", 373.58, 170.08], ["M9", 373.58, 174.08], ["M9", 373.58, 178.08], ["M9", 373.58, 182.08],
     ["M9", 378.58, 170.08], ["M9", 378.58, 174.08], ["M9", 378.58, 178.08], ["M9", 378.58, 182.08],
+    ["M9", 383.58, 170.08], ["M9", 383.58, 174.08], ["M9", 383.58, 178.08], ["M9", 383.58, 182.08],
+    ["M9", 418.58,  20.08], ["M9", 418.58,  24.08], ["M9", 418.58,  28.08], ["M9", 418.58,  32.08],
     ["M9", 423.58,  20.08], ["M9", 423.58,  24.08], ["M9", 423.58,  28.08], ["M9", 423.58,  32.08],
     ["M9", 428.58,  20.08], ["M9", 428.58,  24.08], ["M9", 428.58,  28.08], ["M9", 428.58,  32.08],
+    ["M9", 433.58,  20.08], ["M9", 433.58,  24.08], ["M9", 433.58,  28.08], ["M9", 433.58,  32.08],
+    ["M9", 418.58, 120.08], ["M9", 418.58, 124.08], ["M9", 418.58, 128.08], ["M9", 418.58, 132.08],
     ["M9", 423.58, 120.08], ["M9", 423.58, 124.08], ["M9", 423.58, 128.08], ["M9", 423.58, 132.08],
     ["M9", 428.58, 120.08], ["M9", 428.58, 124.08], ["M9", 428.58, 128.08], ["M9", 428.58, 132.08],
+    ["M9", 433.58, 120.08], ["M9", 433.58, 124.08], ["M9", 433.58, 128.08], ["M9", 433.58, 132.08],
+    ["M9", 468.58,  70.08], ["M9", 468.58,  74.08], ["M9", 468.58,  78.08], ["M9", 468.58,  82.08],
     ["M9", 473.58,  70.08], ["M9", 473.58,  74.08], ["M9", 473.58,  78.08], ["M9", 473.58,  82.08],
     ["M9", 478.58,  70.08], ["M9", 478.58,  74.08], ["M9", 478.58,  78.08], ["M9", 478.58,  82.08],
+    ["M9", 483.58,  70.08], ["M9", 483.58,  74.08], ["M9", 483.58,  78.08], ["M9", 483.58,  82.08],
+    ["M9", 468.58, 170.08], ["M9", 468.58, 174.08], ["M9", 468.58, 178.08], ["M9", 468.58, 182.08],
     ["M9", 473.58, 170.08], ["M9", 473.58, 174.08], ["M9", 473.58, 178.08], ["M9", 473.58, 182.08],
-    ["M9", 478.58, 170.08], ["M9", 478.58, 174.08], ["M9", 478.58, 178.08], ["M9", 478.58, 182.08]
+    ["M9", 478.58, 170.08], ["M9", 478.58, 174.08], ["M9", 478.58, 178.08], ["M9", 478.58, 182.08],
+    ["M9", 483.58, 170.08], ["M9", 483.58, 174.08], ["M9", 483.58, 178.08], ["M9", 483.58, 182.08]
 ]
 sources.VSS = [
     ["M9",  21.08,  70.08], ["M9",  21.08,  74.08], ["M9",  21.08,  78.08], ["M9",  21.08,  82.08],

@@ -90,14 +90,16 @@ $(CURDIR)/build/macros/%_typical.lib: flow/scripts/macro_views.py
 # top's needs the partition's run and each takes most of the machine.
 ifeq ($(DESIGN_CONFIG),)
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_OPTIONS=--release runs both levels against the release bars
+SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff check
 
 signoff:
 	$(MAKE) part-gds part-abstract part-netlist
 	$(MAKE) top-gds top-netlist
-	signoff run signoff/tse_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/tse_part
-	signoff run signoff/tse_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tse_top
+	signoff run signoff/tse_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/tse_part
+	signoff run signoff/tse_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/tse_top
 	$(MAKE) checks targets
 
 check:

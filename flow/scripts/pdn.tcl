@@ -162,19 +162,19 @@ if {$::env(DESIGN_NAME) eq "tse_part"} {
         -pitch $m7_pitch -offset 1.0
 
     # Bumps sit on a 50 um pitch from 25 um inside the core, VDD and VSS in
-    # a checkerboard. M8 and M9 carry 1.6 um straps, the nets alternating
+    # a checkerboard. M8 and M9 carry straps of the two nets alternating
     # every 2.5 um, VDD 2.5 um on either side of each bump centre and VSS on
     # the centre and 5 um either side, so every bump lands on straps of its
     # own net. A single pair under each bump row and column dropped 4.1% of
     # the supply on layout top-i, since M8 and M9 are no better than the
     # lower layers in ohms a square. The mesh carries most of the top's drop,
-    # and with one strap of each net every 10 um the two levels summed to
-    # 3.56% on VDD at 1.25 times peak power, so each net now has a strap
-    # every 5 um. The layers allow straps of 2 um at most, and no signal
-    # routes on M8 or M9.
+    # and with one 1.6 um strap of each net every 10 um the two levels summed
+    # to 3.56% on VDD at 1.25 times peak power. So each net has a strap every
+    # 5 um. Straps of 1 um and more need 1 um between them on a long run,
+    # which leaves 1.48 um for each. No signal routes on M8 or M9.
     set bump_offset 25.0
     set mesh_pitch 5.0
-    set mesh_width 1.6
+    set mesh_width 1.48
     foreach layer {M8 M9} {
         add_pdn_stripe -grid core -layer $layer -width $mesh_width \
             -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \

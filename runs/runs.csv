@@ -32,3 +32,17 @@ top-m,route,0.00,0,0.95,166,0,,e0b6e9d
 signoff-top-b,signoff,,,-2.83,,,,e0b6e9d
 top-n,route,0.00,0,1.17,166,0,94094,d228f3a
 signoff-top-c,signoff,0.00,,4.85,,0,3264.8,d228f3a
+part-l7-m,route,19.35,0,8.99,0,0,8514.7,629f877+
+top-o,route,-6.02,-14.45,1.07,,0,3377.0,629f877+
+part-l7-n,route,13.48,0,9.07,0,0,8462.2,629f877+
+top-p,route,0.00,0,2.18,1,0,3274.4,629f877+
+signoff-slack-top-p,signoff,0.00,,-2.78,,,,629f877+
+top-q,route,0.00,0,6.13,1,0,3281.8,629f877+
+signoff-slack-top-q,signoff,0.00,,0.70,,,,629f877+
+top-r,route,-0.62,-0.62,6.21,0,0,3850.1,629f877+
+top-s,route,0.00,0,6.18,0,0,3237.4,629f877+
+signoff-slack-top-s,signoff,0.00,,0.03,,,,629f877+
+top-u,route,0.00,0,9.13,0,0,3241.9,629f877+
+signoff-slack-top-u,signoff,0.00,,5.23,,,,629f877+
+top-v,route,0.00,0,9.17,4,293,3105.5,e3cd371+
+top-w,route,0.00,0,9.12,0,293,3236.5,e3cd371+

@@ -115,6 +115,13 @@ from   = ["scan_in"]
 to     = ["u_part*.scan_in"]
 reason = "scan data from the scan ports into the chains of u_part2 and u_part3, whose scan inputs are deselected while scan_en is low; the lockup latches of u_part0 and u_part1 share the clock of the partition's own registers"
 
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_lockup_*"]
+to     = ["u_part*.scan_in"]
+reason = "a lockup latch ahead of a partition's scan input takes the functional clock of the last top register of its chain segment, which can be a ring-domain register; the partition reads its scan inputs only while scan_en is high, in test mode, where every register and latch runs on the test clocks"
+
 # ----------------------------------------------------------------------------
 #  Scan
 # ----------------------------------------------------------------------------

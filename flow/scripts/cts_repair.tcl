@@ -16,7 +16,7 @@ set reports $::env(RESULTS_DIR)/reports
 # ----------------------------------------------------------------------------
 # At the top the port inputs' hold waits for the global routes. The
 # placement estimate of the clock wires overstated the hold need of the
-# event inputs by about 20 ps at the fast corner (runs/top-s.rst), and the
+# event inputs by about 20 ps at the fast corner (runs/top-x.rst), and the
 # spare buffers are too small to be taken out one by one after routing.
 set deferred {}
 if {$::env(PORT_HOLD_AFTER_GLOBAL_ROUTE)} {

@@ -19,8 +19,30 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # The routed repair takes back a round that loses slack, and with it the
 # slew repairs of that round, so a few long nets can end over the limit.
+# Under case analysis the static test_mode tree carries no slew in any
+# mode, and the repairs behind the tree shrank its buffers to delay cells
+# (43 pins over the limit at the slow corner in sign-off on layout top-x).
+# Sign-off checks the slew on every net, so the limits are read with the
+# static inputs free, and set again as the modes' constraints give them.
+set static_inputs [get_ports test_mode]
+proc report_limits {file args} {
+    global static_inputs
+    foreach mode $::modes {
+        set_mode $mode
+        unset_case_analysis $static_inputs
+    }
+    report_check_types -max_slew -max_capacitance {*}$args -violators > $file
+    foreach mode $::modes {
+        set_mode $mode
+        set_case_analysis [expr {$mode eq "func" ? 0 : 1}] $static_inputs
+    }
+    if {[llength $::modes]} {
+        set_mode [lindex $::modes 0]
+    }
+}
+
 flow_extract $platform/rcx_patterns.rules
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_before.txt
+report_limits $reports/eco_before.txt
 
 proc violating_pins {file} {
     set pins {}
@@ -62,7 +84,23 @@ proc eco_buffer {loads x y} {
 
 proc split_net {net} {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    lassign [pin_location [sta::sta_to_db_pin $driver]] driver_x driver_y
+    if {$driver eq ""} {
+        # An input port drives the net
+        set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name [lindex [get_ports -of_objects $net] 0]]] getBPins] 0] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set driver_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set driver_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    } else {
+        lassign [pin_location [sta::sta_to_db_pin $driver]] driver_x driver_y
+
+        # A delay cell or a buffer below x4 that drives the net becomes a
+        # BUFx4f of its threshold voltage first.
+        set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        if {[regexp {^(HB\dxp67|BUFx[23])_ASAP7_75t_(R|L|SL)$} $driver_master -> kind flavor]} {
+            $driver_inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
+        }
+    }
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         lassign [pin_location [sta::sta_to_db_pin $pin]] x y
@@ -235,7 +273,7 @@ if {[llength $pins] || $setup_slack < 0 || $hold_slack < $hold_aim || [llength $
 
     # A second round mends what the first left on the extracted wires.
     flow_extract $platform/rcx_patterns.rules
-    report_check_types -max_slew -max_capacitance -violators > $reports/eco_second.txt
+    report_limits $reports/eco_second.txt
     set pins [violating_pins $reports/eco_second.txt]
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -334,7 +372,7 @@ report_worst_slack -min >> $reports/final_wns.txt
 report_tns >> $reports/final_wns.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/final_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_limits $reports/final_electrical.txt -max_fanout
 report_design_area > $reports/final_area.txt
 report_clock_ports $reports/final_clock_ports.txt
 report_hold_share $reports/final_hold_share.txt

@@ -87,7 +87,7 @@ proc read_constraints {} {
 # each at the slow and fast corners. The merged layout constraints let the
 # test clock mux take the arcs of every select state, and their port
 # references differ from the modes', so the event inputs were padded for
-# hold that no mode asks for (runs/top-s.rst). The scenes are made before
+# hold that no mode asks for (runs/top-x.rst). The scenes are made before
 # the constraints are read, so that each mode's port delays count from its
 # own registers' mean arrival.
 proc read_mode_constraints {} {

@@ -1,5 +1,5 @@
 =====================================================================
-Runs part-l7-m to top-w: port hold, global-route overflow and IR
+Runs part-l7-m to top-x: port hold, global-route overflow and IR
 =====================================================================
 
 1. Hold at the event inputs
@@ -98,9 +98,14 @@ and sum both levels at 1.25 times. On ``part-l7-l`` and ``top-n`` the peak
 VDD sum was 3.56% against 3%, and the top's M8 and M9 mesh carried most of
 it: one 1.6 um strap of each net every 10 um spreads a bump's current with
 about 2.5 ohms a square. Each net now has a strap every 5 um (the layers
-allow 2 um at most, so the straps stay 1.6 um wide). The sign-off
-configuration feeds each bump at the straps of its own net within 6 um of
-its centre.
+allow 2 um at most). At 1.6 um on a 2.5 um step the router reported 293
+spacing violations between the nets on ``top-v`` and ``top-w``, since
+straps of 1 um and more need 1 um between them on a long run, so the straps
+are 1.48 um wide (``top-x``). The sign-off configuration feeds each bump at
+every strap of its own net under its 16 um pad, four VDD or three VSS
+straps. Timed with the workload's events on ``part-l7-n`` and ``top-x``,
+the top's peak drop fell from 2.54% to 1.79% on VDD and from 1.87% to
+1.04% on VSS, and the sums at 1.25 times are 2.61% and 1.66%.
 
 5. Results
 ==========
@@ -123,10 +128,25 @@ top-r     east column at the core side      -0.62    +6.21     5.19%      0     
 top-s     port hold after global route      0.00     +6.18     6.21%      0        +0.03
 top-u     ECO hold margin 9                 0.00     +9.13     6.34%      0        +5.23
 top-v     M8/M9 strap every 5 um            0.00     +9.17     5.51%      4        not run
-top-w     M7 clear at partition edges       0.00     +9.12     5.34%      0        see below
+top-w     M7 clear at partition edges       0.00     +9.12     5.34%      0        not run
+top-x     M8/M9 straps 1.48 um              0.00     +9.17     6.59%      0        +5.10
 ========= ================================= ======== ========= ========== ======== ===========
 
 ``top-r`` lost setup in routing (-134 ps before the ECO stage) and ended
 with 35.5% SLVT cells; its placement was the first with the east column
-moved, and ``top-s`` to ``top-w`` placed again without that loss. The
+moved, and ``top-s`` to ``top-x`` placed again without that loss. ``top-v``
+and ``top-w`` left 293 router violations on the mesh (section 4). The
 overflow column counts the final table's total and the markers.
+
+The hold-buffer share moves by about a point between placements of the
+same scripts (5.34% on ``top-w``, 6.59% on ``top-x``, which differ only in
+the M8 and M9 straps). On ``top-x`` the event inputs hold 984 of the 2,570
+hold buffers, about two for each bit, which is what the 41 ps of the port
+budget's own requirement asks for at the slow and fast corners. The feature
+pipeline behind the port registers holds most of the rest: 499 pad
+``features_held`` and 622 ``bcast_features``, register copies with no logic
+between them whose clocks come through the port tree and two clock gates,
+some tens of picoseconds apart at the fast corner. That skew, and not the
+port budget, is the next place to take hold buffers out. The top's
+sign-off hold slack stays near 5 ps only because the routed ECO
+stage keeps 9 ps in the layout's own timing.

@@ -46,3 +46,7 @@ top-u,route,0.00,0,9.13,0,0,3241.9,629f877+
 signoff-slack-top-u,signoff,0.00,,5.23,,,,629f877+
 top-v,route,0.00,0,9.17,4,293,3105.5,e3cd371+
 top-w,route,0.00,0,9.12,0,293,3236.5,e3cd371+
+top-x,route,0.00,0,9.17,0,0,3098.0,d531338+
+signoff-slack-top-x,signoff,0.00,,5.10,,,3098.0,4706f87
+top-y,route,0.00,0,9.17,0,0,3104.9,2915ff6
+signoff-check-top-y,signoff,0.00,,5.83,,,,2915ff6

@@ -1,5 +1,5 @@
 =====================================================================
-Runs part-l7-m to top-x: port hold, global-route overflow and IR
+Runs part-l7-m to top-y: port hold, global-route overflow and IR
 =====================================================================
 
 1. Hold at the event inputs
@@ -130,6 +130,7 @@ top-u     ECO hold margin 9                 0.00     +9.13     6.34%      0     
 top-v     M8/M9 strap every 5 um            0.00     +9.17     5.51%      4        not run
 top-w     M7 clear at partition edges       0.00     +9.12     5.34%      0        not run
 top-x     M8/M9 straps 1.48 um              0.00     +9.17     6.59%      0        +5.10
+top-y     ECO slew with test_mode free      0.00     +9.17     6.57%      0        +5.83
 ========= ================================= ======== ========= ========== ======== ===========
 
 ``top-r`` lost setup in routing (-134 ps before the ECO stage) and ended
@@ -150,3 +151,25 @@ some tens of picoseconds apart at the fast corner. That skew, and not the
 port budget, is the next place to take hold buffers out. The top's
 sign-off hold slack stays near 5 ps only because the routed ECO
 stage keeps 9 ps in the layout's own timing.
+
+6. Slew on the static test_mode tree
+====================================
+
+The first clean-checkout sign-off of ``top-x`` in its release form failed
+the electrical check: 43 pins over the 320 ps slew limit at the slow corner,
+all on the ``test_mode`` tree (worst ``rebuffer10594/A`` at 615 ps, behind a
+delay cell driving a 100 um net). Every mode holds ``test_mode`` constant by
+case analysis, so the layout's timing gave that tree no slew once it timed
+the sign-off modes, and the repairs shrank its buffers to delay cells. The
+ECO stage now reads the slew and capacitance limits with the static inputs
+free, makes a delay cell or small buffer that drives a net over the limit a
+BUFx4f, and splits the net as before. On ``top-y`` (``top-x`` through the new
+ECO stage) it found 47 pins, split 10 nets, and the electrical check of
+sign-off passed; the partition's layout did not change.
+
+The same run found a crossing that no entry covered: the new chain order put
+a lockup latch on the ring clock ahead of ``u_part1``'s ``scan_in[7]``. The
+partitions read their scan inputs only while ``scan_en`` is high, in test
+mode, where every register and latch runs on the test clocks, so the
+crossing is declared with that reason in the sign-off configuration.
+

@@ -38,9 +38,7 @@ and SHA-256 of every file above. The work files of the checks stay in
 The top's GDS holds the partition's layout. Before the files are copied, the
 cell ``tse_part`` of the top's GDS is compared with the partition's own GDS:
 it must be placed in the top and hold the same instances, shapes, child cells
-and outline. On the signed-off layouts (part-l7-l and top-n) it is placed four
-times and holds 887,324 instances of 252 cells and 684,490 shapes in both
-files.
+and outline, which it does in the release run.
 
 The constraint files are copied as sign-off reads them. Each sources the
 sign-off helper ``/opt/signoff/sdc.tcl`` by its absolute path. The helper is
@@ -146,38 +144,38 @@ A figure agrees when it lies within 1% or 0.5 ps of the routed one. That is
 the margin that sign-off allows between a Liberty view and the same view
 rebuilt (``rebuilt_percent``). Sign-off does not judge a block's Liberty
 against its layout, and no other margin has been set for the partition's
-views. The table gives the result of ``make handoff`` on copies of the
-signed-off layouts part-l7-l and top-n.
+views. The table gives the result of ``make handoff`` in the release run on
+layouts part-l7-n and top-y (``runs/release-1.0.rst``).
 
 ======== ====== ====== ======= ========= ===================
 corner   arcs   agree  outside latch     largest difference
 ======== ====== ====== ======= ========= ===================
-slow     560    535    9       16        2.62 ps
-typical  560    524    20      16        2.62 ps
-fast     560    495    49      16        2.63 ps
+slow     560    537    7       16        3.65 ps
+typical  560    532    12      16        3.69 ps
+fast     560    515    29      16        3.75 ps
 ======== ====== ====== ======= ========= ===================
 
-Every hold, clock to output and clock latency figure agrees. All 78 figures
-outside the margin are setup figures, and in each the view asks less than the
-routed top, so the view is optimistic there. Two causes were seen.
+Every hold, clock to output and clock latency figure agrees. The figures
+outside the margin are setup figures at five ports (``ev_instrument[0]``,
+``ev_instrument[7]``, ``ev_valid``, ``ring_in_data[0]`` and ``scan_in[35]``),
+and in each the view asks less than the routed top, so the view is
+optimistic there. On the earlier layouts part-l7-l and top-n the same
+comparison found 78 such figures, up to 2.63 ps, at other ports. Two causes
+were seen there.
 
-* Inputs with a long net from the pin to the first buffer (``ring_in_data[7]``,
-  ``ring_in_valid``, ``ring_rst_n``, ``ev_instrument``, ``ev_tag[15]``). At a
-  sharp input edge the view and the routed top agree exactly
-  (``ring_in_data[7]`` at the slow corner: -245.14 ps in both), and the view
-  falls short by 1.8 ps at a 20 ps input slew and 2.6 ps at 80 ps. The
-  writer therefore undercounts how the input slew slows the pin's net. The
-  difference is the same at all three corners, which points to the net and
-  not to the cells.
+* Inputs with a long net from the pin to the first buffer. At a sharp input
+  edge the view and the routed top agree exactly (``ring_in_data[7]`` at the
+  slow corner of top-n: -245.14 ps in both), and the view falls short by
+  1.8 ps at a 20 ps input slew and 2.6 ps at 80 ps. The writer therefore
+  undercounts how the input slew slows the pin's net. The difference is the
+  same at all three corners, which points to the net and not to the cells.
 * A shortfall of 0.6 to 1.0 ps that is the same at every slew and clock of a
-  port (``ev_valid`` 0.9 ps, ``test_mode`` 0.6 ps, ``scan_in[35]`` 1.0 ps).
-  It lies within 1% of most figures and exceeds the margin only where the
-  figure itself is small (``test_mode`` at 30 to 58 ps, ``scan_in[35]`` at 23
-  to 51 ps).
+  port. It lies within 1% of most figures and exceeds the margin only where
+  the figure itself is small.
 
 Because of these figures ``make handoff`` ends with a failure once every file
 and the manifest are written. Until the view is written without them, the
-chip should allow 2.6 ps more setup at the block's inputs than the view
+chip should allow 3.8 ps more setup at the block's inputs than the view
 gives. The arcs into the lockup latches (section 2.2) are listed as
 ``latch`` and were not compared.
 
@@ -202,8 +200,8 @@ order and ``clk`` lies at 255.516 um against a middle of 255.528 um.
 ``make handoff`` runs the scan shift simulation through every chain and the
 memory BIST simulation of every controller on the final netlists of both
 levels (``make scan-shift bist-netlist``), and summarizes them in
-``build/handoff/simulations.txt``. The table gives the result on copies of
-the signed-off layouts part-l7-l and top-n.
+``build/handoff/simulations.txt``. The table gives the result in the
+release run on layouts part-l7-n and top-y.
 
 ========== ======= ================ ======= ================ ===========================
 level      chains  flops a chain    latches BIST controllers result

@@ -17,8 +17,11 @@ written, and no requirement was eased. A second reading of the plan against
 the requirements added the cases S1 to S3.
 
 The "covered by" column names the testbench run, script or flow run that
-shows each fix. A run that does not exist yet is marked as open, and the
-README lists it among the open items.
+shows each fix, with its result on the layouts that passed sign-off:
+``part-l7-n`` for the partition and ``top-y`` for the top, judged in the
+sign-off runs ``signoff-part-e`` and ``signoff-top-d``. A testbench run
+named there passes in the bench check of those runs on the RTL and in their
+gate-level check on the synthesized and final netlists. No finding is open.
 
 2. Findings
 ===========
@@ -43,8 +46,10 @@ The table gives each finding with its failing case, severity, fix and cover.
        word and a read returns the old word. They are named as the macros'
        models at both levels and used in every simulation.
      - Testbench run ``test=bist`` (BIST at both levels, reload, scores
-       checked), and the BIST simulation on the routed netlists of both
-       levels (``make bist-netlist``).
+       checked), which passes in sign-off runs ``signoff-part-e`` and
+       ``signoff-top-d``, and the BIST simulation on the routed netlists of
+       ``part-l7-n`` and ``top-y`` (``make bist-netlist``), which passes at
+       both levels.
    * - R2
      - One register stage per ring node cannot return read data, because the
        frame's data slots have left before the core answers.
@@ -54,15 +59,17 @@ The table gives each finding with its failing case, severity, fix and cover.
        ring at a time, and a frame that meets a busy node is dropped and
        counted.
      - Testbench run ``test=model`` (read-back of every memory type,
-       consecutive words, a frame sent while another is held).
+       consecutive words, a frame sent while another is held), which passes
+       in sign-off runs ``signoff-part-e`` and ``signoff-top-d``.
    * - R3
      - Scoring enabled while BIST or a model write is still open lets events
        walk memories that are being written.
      - Serious
      - Each partition drives ``maint_busy``. The top refuses to enable
        scoring while any controller is busy.
-     - Testbench runs ``test=switch`` and ``test=bist`` (enable during BIST and directly after
-       the last write, refusal and scores checked).
+     - Testbench runs ``test=switch`` and ``test=bist`` (enable during BIST
+       and directly after the last write, refusal and scores checked), which
+       pass in sign-off run ``signoff-top-d``.
    * - R4
      - A reset of one side changes handshake signals that the other side is
        still sampling, so a read returns cleared data with a good status or
@@ -72,8 +79,10 @@ The table gives each finding with its failing case, severity, fix and cover.
        one side alone lets the open exchange finish, and the frame's status
        records it.
      - Testbench runs ``test=reset_core``, ``test=reset_ring`` and
-       ``test=reset_both`` (each reset alone in a read and in a
-       write, both together, an access in the first cycle after each).
+       ``test=reset_both`` (each reset alone in a read and in a write, both
+       together, an access in the first cycle after each), which pass in
+       sign-off run ``signoff-top-d``, ``test=reset_both`` also from a random
+       start state.
    * - R5
      - No safe point exists to switch from shift to capture, because the
        late phases are still high when an aligned capture pulse would come.
@@ -81,9 +90,12 @@ The table gives each finding with its failing case, severity, fix and cover.
      - One dead cycle with no test clock pulse after the last shift and after
        capture. ``scan_en`` changes only in a dead cycle, and the capture
        constraints leave it free so that its paths are timed.
-     - Capture-mode timing of ``scan_en`` in sign-off, and the scan shift
-       and capture simulation on the routed netlists with the dead cycles
-       (``make scan-shift``).
+     - Capture-mode timing of ``scan_en`` in sign-off run
+       ``signoff-top-d`` (met at SS, TT and FF, with 0 ps at the lockup
+       latches' D pins, where the latches borrow time), and the scan shift
+       and capture simulation on the routed netlists of ``part-l7-n`` and
+       ``top-y`` with the dead cycles (``make scan-shift``), which passes on
+       the nine partition chains and the 36 top chains.
    * - R6
      - A partition-to-top lockup latch that is transparent while its clock is
        low adds a stage to the u_part2 and u_part3 chains.
@@ -91,15 +103,17 @@ The table gives each finding with its failing case, severity, fix and cover.
      - The latch into u_part0 and u_part1 is transparent while test_clk0 is
        low, and the latch out of u_part2 and u_part3 while the launching clock
        is high.
-     - Scan shift simulation on the routed netlists, which checks every
-       chain's length in shift cycles against its flop count
-       (``make scan-shift``: 36 chains of 1,419 to 1,421 flops at the top).
+     - Scan shift simulation on the routed netlists of ``part-l7-n`` and
+       ``top-y``, which checks every chain's length in shift cycles against
+       its flop count (``make scan-shift``: 36 chains of 1,419 to 1,421
+       flops at the top, each with one lockup latch, all passing).
    * - R7
      - A missing feature (0x8000) enters the linear term as -128.0.
      - Minor
      - A missing feature contributes zero to the residual.
      - Reference model tests and testbench run ``test=workload``, which has
-       missing features in every position.
+       missing features in every position and passes in sign-off runs
+       ``signoff-part-e`` and ``signoff-top-d``.
    * - R8
      - The partition's south region cannot hold its logic with one macro
        column a side, and three 512-bit buses cross one cut.
@@ -107,35 +121,44 @@ The table gives each finding with its failing case, severity, fix and cover.
      - Level 3 in one row a side, level 5 in rows of two, bands by level so
        that each feature bus stays in its band, outline sized from synthesis
        at 62% utilization.
-     - Floorplan and routing of the partition at seven lanes (run
-       ``part-l7-a``, 62.0% utilization), its layout picture, and the
-       floorplan check script.
+     - Floorplan and routing of the partition at seven lanes (layout
+       ``part-l7-n``, outline sized for 62.0% utilization, no router
+       violation, sign-off run ``signoff-part-e`` PASS), its layout picture,
+       and the floorplan check script, which passes on ``part-l7-n`` with
+       63.9% after placement (62% allowed within 2 points).
    * - R9
      - A level's second cycle closes only in SLVT, whose select cones alone
        would take 16 to 25% of the cells.
      - Serious
      - The index decode and two 16:1 selects move into the first cycle. The
        second cycle keeps the 2:1 select, the compare and the address.
-     - Placed and routed timing at SS of both levels, and the SLVT share
-       check (``make slvt-share``: 12.1% in the partition, 24.2% at the top,
-       limit 28%).
+     - Routed timing at SS of both levels in sign-off (setup +18.7 ps in
+       ``signoff-part-e``, +14.6 ps in func at the top in
+       ``signoff-top-d``), and the SLVT share check on ``part-l7-n`` and
+       ``top-y`` (``make slvt-share``: 11.7% of the cells in the partition,
+       24.0% at the top, limit 28%).
    * - R10
      - The top's IR share fails with one source point per bump.
      - Serious
      - Bumps are fed as the points on the M9 straps under each pad, the node
        flops sit behind clock gates, and the limit is split as 2.0% for the
        top and 0.4% for each partition.
-     - Sign-off power and IR at both levels, and the shift IR check
-       (``make shift-ir``). Both still miss in the partition (sign-off run
-       ``signoff-part-b``), and the misses are listed as open.
+     - Sign-off power and IR at both levels at the workload's power, met in
+       ``signoff-part-e`` and ``signoff-top-d``, and the IR budget of
+       ``make targets`` on ``part-l7-n`` and ``top-y``, which sums both
+       levels at 1.25 times the peak and the shift power from simulated
+       activity: 2.61% (VDD) and 1.66% (VSS) at the peak, 0.76% and 0.46% in shift, against 3%. The figures are estimates, because they rest on
+       the specification's SRAM power and the SRAMs' typical-only views.
    * - R11
      - A partition chain of 1,500 flops plus a top segment of 99 gives 1,599
        against the limit of 1,600.
      - Minor
      - Chains are added when a partition chain would exceed 1,450 flops.
-     - Scan stitching of run ``part-l7-a``, which gave 1,489 flops a chain
-       with eight chains, so the partition has nine (1,322 to 1,323 flops).
-       The floorplan check fails on a partition chain over 1,450 flops.
+     - Scan stitching of ``part-l7-n`` and ``top-y``: nine partition chains
+       of 1,322 to 1,323 flops (eight had given 1,489 in run ``part-l7-a``),
+       and top chains of 1,419 to 1,421 flops, each shifting its length in
+       the scan shift simulation (``make scan-shift``). The floorplan check
+       fails on a partition chain over 1,450 flops.
    * - S1
      - The core reset ends and the ring reset starts 1 ns later. The ring side
        still sees the core reset through its synchronizer and clears its
@@ -148,7 +171,8 @@ The table gives each finding with its failing case, severity, fix and cover.
        Only then does the ring side clear its side, and the core side takes
        no new request until the old one is withdrawn.
      - Testbench run ``test=reset_both`` (core reset ending 1 ns before a
-       ring reset starts, during an open write).
+       ring reset starts, during an open write), which passes in sign-off run
+       ``signoff-top-d``, also from a random start state.
    * - S2
      - A model write sent to a partition during its BIST run meets March C-
        on the same macro and is lost with a good status.
@@ -156,7 +180,9 @@ The table gives each finding with its failing case, severity, fix and cover.
      - While a node's BIST runs, model reads, model writes and further BIST
        starts to it are refused with the refused status and change nothing.
        Register reads are served.
-     - Testbench runs ``test=bist`` and ``test=switch``.
+     - Testbench runs ``test=bist`` and ``test=switch``, which pass in
+       sign-off runs ``signoff-part-e`` (``test=bist``) and
+       ``signoff-top-d`` (both).
    * - S3
      - The scan port delays name no reference phase, so a chain whose output
        is launched by test_clk2 can pass timing while the tester strobes the
@@ -166,7 +192,9 @@ The table gives each finding with its failing case, severity, fix and cover.
        ``scan_in`` by 2.0 ns and strobes ``scan_out`` at 3.0 ns, and the
        interface document gives each chain group's launching and capturing
        phase. The shift constraints use the same times.
-     - Shift-mode timing in sign-off, and the scan shift simulation on the
-       routed netlists with these times (``make scan-shift``). The shift
-       timing at the top still misses across the 1 ns phase gaps and is
-       listed as open.
+     - Shift-mode timing in sign-off run ``signoff-top-d``, met at SS, TT
+       and FF across the 1 ns phase gaps (0 ps at the lockup latches' D pins,
+       where the latches borrow time, and hold +5.8 ps over all modes), the
+       flat shift timing on ``part-l7-n`` and ``top-y`` (setup +596.4 ps at SS, hold +9.1 ps at FF), and
+       the scan shift simulation on the routed netlists with these times
+       (``make scan-shift``), which passes.

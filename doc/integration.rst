@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. integration.rst   Placing the block on the chip
+.. ===========================================================================
+
 ===============================
 Javari-TSE Integration Notes
 ===============================
@@ -5,105 +9,138 @@ Javari-TSE Integration Notes
 1. Block
 ========
 
-Javari-TSE (``tse_top``) is a hard block of 511.056 by 232.47 um in ASAP7. It
-takes market-data events from the decoder on its south edge and returns
-scores on the same edge, and it is loaded and tested through its west edge.
-The chip carries two instances, one per exchange feed, and every instance is
-integrated in the same way. The block holds four instances of the partition
-``tse_part`` and 145 SRAM macros, which are inside its views and need no
-handling by the chip. Function, pipeline and ring protocol are given in the
-specification (Javari-TSE Specification), and every port in the interface
+Javari-TSE (``tse_top``) is a hard block of 511.056 by 232.47 um in ASAP7.
+It takes market-data events from the decoder on its south edge and returns
+scores on the same edge, and it is loaded through a register ring and tested
+through its west edge. The chip carries two copies, one per exchange feed,
+and both are integrated in the same way. Each copy holds four instances of
+the partition ``tse_part`` and 145 SRAM macros, all inside its views. The
+function, pipeline and ring protocol are given in the specification
+(Javari-TSE Specification, sections 2 to 5), and every port in the interface
 document (Javari-TSE Interface, section 1).
 
-2. Deliverables
-===============
+The figures in these notes come from the layouts ``part-l7-l`` and ``top-n``
+and from their sign-off runs ``signoff-part-d`` and ``signoff-top-c``, unless
+another run is named.
 
-The views below are handed over for the top and for the partition. The chip
-needs only those of the top. The partition's views are given for
-hierarchical timing and for checks that descend into the block.
+2. Ports and pins
+=================
 
-================== ==============================================================
-view               content
-================== ==============================================================
-GDS                merged layout with the standard cells, the SRAMs and, at
-                   the top, the partition
-LEF                abstract with signal pins, obstructions and the M9 supply pins
-Liberty            timing model at the slow (SS, 0.63 V, 100 C), typical
-                   (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
-netlist            Verilog netlist of the routed layout, without fill and tap
-                   cells
-SPEF               extracted parasitics of the routed layout, one file for
-                   both corners, because the kit has one set of extraction
-                   rules
-SDC                one file per mode: func, shift and capture
-pin order          the south-edge pin order (Javari-TSE Interface, section 3)
-================== ==============================================================
+The table gives the port groups of one copy with their edge and pin layer.
+Directions, widths and timing of every port are in the interface document
+(Javari-TSE Interface, section 1).
 
-The SRAM timing views are typical-only, so the SDC gives the SRAMs twice the
-cells' 5% derate. Every figure that rests on the SRAMs' power is an estimate
-(Javari-TSE Specification, section 10.1).
+============================================================== ===== ===== ===== ============
+ports                                                          pins  edge  layer clock
+============================================================== ===== ===== ===== ============
+``ev_valid``, ``ev_instrument``, ``ev_tag``, ``ev_features``   537   south M5    clk
+``clk``                                                        1     south M5
+``sc_valid``, ``sc_tag``, ``sc_score``                         41    south M5    clk
+``rst_n``, ``ring_rst_n``                                      2     west  M4    asynchronous
+``ring_clk``                                                   1     west  M4
+``ring_in_valid``, ``ring_in_data``                            9     west  M4    ring_clk
+``ring_out_valid``, ``ring_out_data``                          9     west  M4    ring_clk
+``test_clk0`` to ``test_clk4``                                 5     west  M4
+``test_mode``, ``scan_en``                                     2     west  M4    test_clk0
+``scan_in``, ``scan_out``                                      72    west  M4    test_clk0
+``VDD``, ``VSS``                                                     top   M9
+============================================================== ===== ===== ===== ============
+
+The south-edge order is fixed by the decoder's interface definition and is
+given in the interface document (Javari-TSE Interface, section 3). Its 579
+pins lie between 25.6 and 276.7 um from the west edge, with ``clk`` at
+255.5 um, the centre of the edge. The 100 west-edge pins lie between 2.0 and
+110.6 um from the south edge, in an order chosen by the pin placer. The
+hand-off folder of the top (``build/handoff/tse_top/``) holds a pin-order
+file written from the routed top, which lists every signal pin's edge,
+layer and position in order along each edge. The supply pins are the M9 straps over the whole outline
+(section 7.1).
 
 3. Clocks
 =========
 
-The block has seven clock ports, none of which it generates or divides. The
-table gives each clock and where it comes from.
+The block has seven clock ports and generates or divides no clock of its
+own. The table gives each clock, its source and its relation to the others.
 
-============================ ========= ============================================
-clock                        period    source
-============================ ========= ============================================
-clk                          666.67 ps chip core clock, shared with the decoder's
-                                       output registers
-ring_clk                     4.0 ns    ring host, asynchronous to clk
-test_clk0 to test_clk4       5.0 ns    tester, through the chip's test pins, one
-                                       port per phase
-============================ ========= ============================================
+======================== ========= ======== ====================================================
+clock                    period    used in  source
+======================== ========= ======== ====================================================
+clk                      666.67 ps func     chip core clock (1.5 GHz), synchronous to the
+                                            decoder's output registers
+ring_clk                 4.0 ns    func     ring host (250 MHz), asynchronous to clk
+test_clk0 to test_clk4   5.0 ns    shift,   tester (200 MHz) through the chip's test pins, one
+                                   capture  port a phase, all from one tester period
+======================== ========= ======== ====================================================
 
-clk must be synchronous to the decoder, because the event pins are timed
-against it. In functional mode the five test clocks must stay low, and in
-test mode clk and ring_clk must stay low. The constraints carry 20 ps of
-setup and 8 ps of hold uncertainty on every clock, and the chip's jitter and
-its skew to the block's clock pin must fit in them.
+clk must be synchronous to the decoder, because the event and score pins are
+timed against it. The five test clocks are related. In shift test_clk0 to
+test_clk4 rise at 0, 1, 2, 3 and 4 ns of every period, and in capture they
+rise together. test_clk0 clocks the top's registers and test_clk1 to
+test_clk4 clock ``u_part0`` to ``u_part3``. In functional mode the test
+clocks must stay low, and in test mode clk and ring_clk must stay low.
+
+Every clock carries 20 ps of setup and 8 ps of hold uncertainty in the
+constraints, and the chip's jitter and its skew to the block's clock pins
+must fit within them. Every port delay counts from the clock's mean arrival
+at the block's own registers, so the chip's tree must deliver each clock to
+the block's pin earlier by the block's insertion delay. For clk that delay
+is 488.3 ps at the slow corner and 302.6 ps at the fast corner, from the pin
+to the mean arrival at the top's registers, in the layout's own timing of
+``top-y``. The 578 event and score registers arrive 21.7 to 32.3 ps after
+that mean at the slow corner and 2.3 ps before to 0.7 ps after it at the fast
+corner, where sign-off measured at most 24.5 ps from the mean against the
+33.3 ps that it allows. The timing model carries each clock pin's insertion
+delay.
 
 4. Resets
 =========
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at
 the block's pins. Each must be asserted for at least 16 ring_clk cycles
-(64 ns), alone or together, with both clocks running. At power-on both must
-be asserted together for that length. A core reset keeps the loaded model, so
-the chip can reset the core alone without reloading. What each reset clears
-is given in the specification (Javari-TSE Specification, section 6.3), and the
-ports' behavior around a reset in the interface document (Javari-TSE
-Interface, section 6). No event should be sent in the first three core cycles
-after ``rst_n`` rises, and no frame in the first three ring cycles after
-``ring_rst_n`` rises.
+(64 ns), alone or together, with clk and ring_clk running (Javari-TSE
+Specification, section 6.6). At power-on the sequence below applies to each
+copy.
 
-5. Ring and model loading
-=========================
+#. Start clk and ring_clk, with ``test_mode`` and ``scan_en`` low.
+#. Assert both resets together for at least 64 ns.
+#. Release them. Send the first event no earlier than the fourth clk edge
+   after ``rst_n`` rises, and the first ring frame no earlier than the fourth
+   ring_clk edge after ``ring_rst_n`` rises, after at least one idle cycle.
+#. Load the model and enable scoring (section 5).
 
-The ring is one byte wide with a valid bit on ring_clk. The host drives
-``ring_in_valid`` and ``ring_in_data`` and reads ``ring_out_valid`` and
-``ring_out_data``, and every frame that it sends returns at ``ring_out``. The
-host keeps one frame in the ring at a time and treats a frame that has not
-returned within 1,024 ring_clk cycles as lost. A model is loaded with scoring
-disabled, in the steps below.
+A core reset alone keeps the model, the ring-domain registers and the
+scoring enable, so the chip can reset the core without reloading. A ring
+reset alone clears the scoring enable. What each reset clears is given in
+the specification (Javari-TSE Specification, section 6.3), and the ports'
+behavior around a reset in the interface document (Javari-TSE Interface,
+section 6). In test mode the first flop of each reset synchronizer is
+bypassed, and the tester drives both resets as ordinary inputs on test_clk0.
 
-#. Write 0 to the top's control register (node 0, register 0).
-#. Optionally run BIST at every node and poll until each reports done. BIST
-   clears the memories.
-#. Write the node and leaf words of every lane of every partition (nodes 1 to
-   4, targets 0 to 6, lane 15 writes all lanes).
-#. Write the weight and bias words of every instrument used (node 0, targets
-   8 and 9).
-#. Read back any word to verify it.
-#. Write 1 to the control register and check the frame's done bit.
+5. Ring hookup and model loading
+================================
 
-The frame layout, the codes and the registers are given in the interface
-document (Javari-TSE Interface, sections 4 and 5), and the sequence in the
-specification (Javari-TSE Specification, section 5.5). A frame carries up to
-16 data bytes. A write to a memory while scoring is enabled is refused and
-changes nothing.
+Each copy needs a ring host port of its own: ``ring_clk``, ``ring_rst_n``,
+the byte-wide input with its valid bit and the byte-wide output with its
+valid bit. The node numbers are fixed inside the block, as the table shows,
+and are the same in both copies. Two copies chained into one ring would
+therefore both execute every frame, so the rings must not be chained.
+
+=========== =================================== ===============================
+node        controller                          executes
+=========== =================================== ===============================
+0           top (``u_top_ctrl``)                weights, bias, top registers
+1 to 4      ``u_part0`` to ``u_part3``          tree nodes and leaves of its
+            (``part_id`` + 1, tied in the top)  lanes, partition registers
+15          all four partitions in turn         word writes and BIST starts
+=========== =================================== ===============================
+
+The host keeps one frame in the ring at a time and treats a frame that has
+not returned within 1,024 ring_clk cycles as lost. A frame addressed to no
+node returns 10 ring_clk cycles after it was sampled. A model is loaded with
+scoring disabled in the sequence of the specification (Javari-TSE
+Specification, section 5.5). The frame layout, the codes and the registers
+are given in the interface document (Javari-TSE Interface, sections 4 and
+5).
 
 6. Test
 =======
@@ -111,8 +148,8 @@ changes nothing.
 6.1 Modes
 ---------
 
-Two ports set the mode, as the table shows. Both are driven by the tester,
-and ``test_mode`` stays constant within a test.
+Two ports set the mode, as the table shows. ``test_mode`` stays constant
+within a test.
 
 ======= ============= =========== ============================================
 mode    ``test_mode`` ``scan_en`` clocks
@@ -122,73 +159,137 @@ shift   1             1           five test clocks, rising 1.0 ns apart
 capture 1             0           five test clocks aligned, waveform {0 2.5}
 ======= ============= =========== ============================================
 
-In test mode the first flop of each reset synchronizer is bypassed, so the
-tester drives both resets through one register stage, and every register runs
-on its test clock.
+6.2 Tester sequence
+-------------------
 
-6.2 Scan sequence
------------------
+The top has 36 scan chains of 1,419 to 1,421 flops. Each holds one chain of a
+partition and a segment of the top's registers, with one lockup latch where
+it crosses from one phase to the other (Javari-TSE Specification, sections
+8.1 and 8.2). A pattern runs as the table shows, one 5.0 ns test period a
+cycle, with times counted from the test_clk0 rising edge.
 
-The top has 36 scan chains, and each holds one chain of a partition and a
-segment of the top's registers. In shift the top runs on test_clk0 and
-``u_part0`` to ``u_part3`` on test_clk1 to test_clk4, which rise at 0, 1, 2, 3
-and 4 ns of every 5.0 ns period to keep the peak current within the tester's
-supply. A lockup latch at each phase crossing keeps a chain's length in shift
-cycles equal to its flop count. A pattern runs as below, one test period a
-cycle.
-
-============= =========== ======================================================
+============= =========== ====================================================
 cycle         ``scan_en`` test clocks
-============= =========== ======================================================
-shift         1           five phases, one pulse each, as many cycles as the
-                          longest chain
-dead          1 to 0      no pulse, ``scan_en`` falls
-capture       0           one pulse on all five clocks together
-dead          0 to 1      no pulse, ``scan_en`` rises
+============= =========== ====================================================
+shift         1           test_clk0 to test_clk4 rise at 0, 1, 2, 3 and 4 ns
+                          and stay high 2.5 ns, for 1,421 cycles
+dead          1 to 0      no pulse, ``scan_en`` falls at 2.0 ns
+capture       0           one pulse on all five clocks, rising at 0 ns
+dead          0 to 1      no pulse, ``scan_en`` rises at 2.0 ns
 shift         1           unload of this pattern and load of the next
-============= =========== ======================================================
+============= =========== ====================================================
 
-``scan_en`` may change only in a dead cycle. While ``scan_en`` is high the SRAM
-chip enables are held low, so the memories keep their contents. The chain
-groups and the phase crossings are given in the specification (Javari-TSE
-Specification, sections 8.1 and 8.2).
-
-6.3 Scan port timing
---------------------
-
-Every scan port is timed against test_clk0. The tester drives each
-``scan_in`` bit by 2.0 ns after the test_clk0 rising edge and strobes each
-``scan_out`` bit at 3.0 ns. Which phase captures ``scan_in`` and which
-launches ``scan_out`` depends on the chain's group, and so does the period in
-which a bit appears (Javari-TSE Interface, section 1.1). Every other port that
-the tester drives or strobes in shift and capture gets the same 2.0 ns window
-against test_clk0.
+``scan_en`` changes only in a dead cycle, because test_clk3 and test_clk4
+are still high at the end of a shift cycle. The tester drives every input,
+``scan_in`` included, by 2.0 ns after the test_clk0 rising edge and strobes
+every output, ``scan_out`` included, at 3.0 ns. Which phase captures a
+``scan_in`` bit and which launches a ``scan_out`` bit depends on the chain's
+group, and so does the period in which the bit appears (Javari-TSE
+Interface, section 1.1). The SRAMs keep their contents while ``scan_en`` is
+high. The two copies can share the test clocks, ``test_mode`` and
+``scan_en``, in which case their shift currents add in every phase.
 
 7. Power
 ========
 
-The block takes its supply from bumps over its own outline, on a 50 um pitch,
-with VDD and VSS alternating in a checkerboard. The first bump centre lies
-26.08 um from the die's south and west edges. M8 and M9 carry 1.6 um straps on
-a 10 um pitch, a VDD strap 2.5 um before each bump centre and a VSS strap
-2.5 um after it, so that every bump lands on two straps of its own net under
-a 16 um pad. The bumps of the row 226.08 um from the south edge would cross
-the north edge and are left out. The M9 straps are the block's supply pins.
-Below them the top's grid runs on M7 and the partitions' on M6 (Javari-TSE
-Specification, section 10.2).
+7.1 Bumps
+---------
 
-The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4% at
-the workload's power. The block uses all of it, 2.0% in the top and 0.4% in
-each partition, from an ideal source at each bump. The drop in the package
-and the bumps is therefore the chip's own budget and is not included.
+The block takes its supply from bumps over its own outline, fed down the
+M9, M8 and M7 straps to the top's cells and the partitions' M6 pins. The
+table gives the bump pattern of one copy, with positions from the die's
+south-west corner.
 
-8. Constraints at the pins
+==================== =========================================================
+item                 value
+==================== =========================================================
+pitch                50 um in x and y
+bump centres         x = 26.08 + 50 i (i = 0 to 9), y = 26.08 + 50 j
+                     (j = 0 to 3)
+nets                 checkerboard, VDD where i + j is even, VSS where it is
+                     odd, 20 bumps each
+pad                  16 um, over the M9 straps of its own net: four VDD
+                     straps (2.5 and 7.5 um either side of the centre) or
+                     three VSS straps (on the centre and 5 um either side)
+straps               M8 and M9, 1.48 um wide, VDD and VSS alternating every
+                     2.5 um, so each net has a strap every 5 um
+left out             the row at y = 226.08 um, whose pads would cross the
+                     north edge at 232.47 um
+==================== =========================================================
+
+The chip's bump grid must meet these centres, so each copy is placed in the
+same orientation with its origin on the same offset from the grid. With a
+chip-wide checkerboard the copies must also stand an even number of pitches
+apart (a multiple of 100 um), or the chip's bump map must follow each
+copy's own pattern.
+
+7.2 Supply current
+------------------
+
+The peak power of one copy is 208.1 mW at the typical corner, with events
+at full rate (one every 4 cycles, random features). It is taken from the
+testbench's workload run simulated on the final netlists of both levels,
+over its 1,000 events, and includes the four partitions at 46.3 mW each
+(Javari-TSE Specification, section 10.5). The sign-off's own power, 131.6 mW,
+averages the whole workload run, most of which is BIST and model loading,
+and is not the peak. The table gives the current of one copy at 0.7 V.
+
+================================== ========== ========= ============
+basis                              power (mW) current   per VDD bump
+================================== ========== ========= ============
+peak with events at full rate      208.1      297.3 mA  14.9 mA
+1.25 x peak                        260.1      371.6 mA  18.6 mA
+sign-off workload power            131.6      187.9 mA  9.4 mA
+shift with random data             65.0       92.8 mA   4.6 mA
+1.25 x shift                       81.2       116.0 mA  5.8 mA
+================================== ========== ========= ============
+
+Two copies draw twice these currents. In shift the block draws 65.0 mW
+with random data in every chain.
+
+7.3 IR drop left to the chip
+----------------------------
+
+The limit is a static drop of 3% per rail (21 mV) at 1.25 times peak
+functional power. The block's checks feed each bump as an ideal source at
+the points of its own net's M9 straps under its pad, and each partition at
+its M6 pins. They cover the path from the bump pads to the cells and leave
+out the bumps, the package and the chip's own grid. The table sums the two
+levels' worst drops at the peak and scales them to 1.25 times. The rest of
+the 3% is left to the chip.
+
+==== ============== ============== ============== =============== ===============
+rail top            partition      sum            at 1.25 x       left to chip
+==== ============== ============== ============== =============== ===============
+VDD  1.79% 12.5 mV  0.30% 2.1 mV   2.09% 14.6 mV  2.61% 18.3 mV   0.39% 2.7 mV
+VSS  1.04% 7.3 mV   0.29% 2.0 mV   1.33% 9.3 mV   1.66% 11.6 mV   1.34% 9.4 mV
+==== ============== ============== ============== =============== ===============
+
+The figures come from the IR checks of the release run on layouts
+``part-l7-n`` and ``top-y`` (Javari-TSE Specification, section 10.4). The
+sum is an upper bound, because the two worst points need not lie on one
+path. The drop is linear in current, so the chip's own share must hold at
+the same 1.25 times the peak.
+
+8. Keep-outs and layers
+=======================
+
+The block's outline is a placement and routing keep-out for the chip on
+every metal layer. M1 holds the cell rails, M2 to M7 the block's signal
+wiring and lower grid, and M8 and M9 its straps over the whole outline, with
+the bumps on top. No layer is left free over the block, and the abstract
+obstructs every layer that the block uses. Chip signals route around the
+block and reach the pins at the die edge on their own layers (section 2).
+Inside, the partitions route their signals on M2 to M6 and the top on M2 to
+M7. The partitions stand in a row along the north edge, 4.32 um apart, with
+an SRAM column at each end (Javari-TSE Specification, section 9).
+
+9. Constraints at the pins
 ==========================
 
-The block's timing holds only when the chip meets the budgets in the table at
-the block's pins. Delays count from the clock's mean arrival at the block's
-own registers, so the chip's clock tree must balance its registers against
-that point, using the insertion delay of the block's timing model.
+The block's timing holds only when the chip meets the budgets in the table
+at the block's pins. Delays count from the clock's mean arrival at the
+block's own registers (section 3).
 
 ========================= ============ ===============================================
 ports                     clock        the chip must
@@ -202,13 +303,49 @@ ports                     clock        the chip must
                                        path
 ``rst_n``, ``ring_rst_n`` none         assert them asynchronously, for the minimum
                                        length of section 4
-``scan_*`` and other      test_clk0    drive by 2.0 ns and strobe at 3.0 ns
-tester ports
+tester ports, ``scan_*``  test_clk0    drive by 2.0 ns and strobe at 3.0 ns
 every input               none         drive it no weaker than BUFx4_ASAP7_75t_R
 every output              none         load it with at most 10 fF
 ========================= ============ ===============================================
 
-Signals route inside the block up to M7, and M8 and M9 carry its straps
-across the whole outline. Event and score pins sit on M5 along the south
-edge in the decoder's order, with ``clk`` at its centre, and the ring,
-reset, mode and scan pins on M4 along the west edge.
+10. Hand-off views
+==================
+
+``make handoff`` builds the views of each level into
+``build/handoff/tse_part/`` and ``build/handoff/tse_top/``. The chip needs
+only those of the top. The partition's views serve hierarchical timing and
+checks that descend into the block. The table lists the views.
+
+=========== ===================================================================
+view        content
+=========== ===================================================================
+GDS         merged layout with the standard cells and, at the top, the
+            partition
+LEF         abstract with the signal pins, the M9 supply pins and obstructions
+            over every layer that the block uses
+Liberty     timing model at the slow (SS, 0.63 V, 100 C), typical (TT,
+            0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
+netlist     Verilog netlist of the routed layout, without fill and tap cells
+SPEF        parasitics of the routed layout, one file a corner, with the same
+            extraction in all three because the kit has one set of rules
+SDC         one file a mode: func, shift and capture
+pin order   every signal pin's edge, layer and position, written from the
+            routed top
+=========== ===================================================================
+
+The views rest on the items below, which the chip's own checks should take
+into account.
+
+* The SRAMs have typical-only timing views. The constraints give them twice
+  the cells' 5% derate, and every SRAM arc in the slow and fast models comes
+  from the typical view.
+* The kit's SRAMs have no layout. Their 145 cells in the GDS are empty and
+  must be replaced with the memories' layouts at the chip. Sign-off DRC and
+  LVS took them as their LEF pins.
+* Every power and IR figure rests on the specification's SRAM power at
+  full-rate access (Javari-TSE Specification, section 10.1), not on a
+  characterized view, and is an estimate.
+* The sign-off DRC deck ran on a sample of windows, 250 of the top's 1,248
+  and 46 of the partition's 228.
+* The kit has no LVS deck. Sign-off LVS traced the GDS's metal and vias to
+  the cells' pins and extracted no device.

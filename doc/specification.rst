@@ -986,28 +986,29 @@ its own.
 
 A partition cell sees the drop of its own grid and that of the top, so the
 3% limit applies to their sum. The table gives each level's worst static
-drop at the typical corner on the layouts ``part-l7-l`` and ``top-n``, their
-sum, and the sum at 1.25 times the power. The drops come from the IR checks
-of ``make targets`` (``func-ir`` and ``shift-ir``), which feed each level as
-the sign-off does: the partition at its M6 supply pins, the top at the 160
-points of each net under its bumps. The sums come from ``ir-budget``, which
-fails where one exceeds 3% at 1.25 times. The sum is an upper bound,
-because the two worst points need not lie on one path.
+drop at the typical corner on the release layouts ``part-l7-n`` and
+``top-y``, their sum, and the sum at 1.25 times the power. The drops come
+from the IR checks of ``make targets`` (``func-ir`` and ``shift-ir``), which
+feed each level as the sign-off does: the partition at its M6 supply pins,
+the top at the points of each net's M9 straps under its bumps. The sums come
+from ``ir-budget``, which fails where one exceeds 3% at 1.25 times. The sum
+is an upper bound, because the two worst points need not lie on one path.
 
 ===== ==== =========== ===== ===== =========== ======
 power rail partition % top % sum % sum x1.25 % result
 ===== ==== =========== ===== ===== =========== ======
-peak  VDD  0.303       2.542 2.845 3.56        missed
-peak  VSS  0.304       1.871 2.175 2.72        met
-shift VDD  0.054       0.792 0.846 1.06        met
-shift VSS  0.046       0.587 0.633 0.79        met
+peak  VDD  0.298       1.792 2.091 2.61        met
+peak  VSS  0.289       1.039 1.327 1.66        met
+shift VDD  0.047       0.560 0.607 0.76        met
+shift VSS  0.043       0.326 0.370 0.46        met
 ===== ==== =========== ===== ===== =========== ======
 
-The VDD drop at 1.25 times the peak misses the limit by 0.56% of the
-supply. The top's grid carries most of it, 2.54% at the peak against 1.64%
-at the workload's power, with its worst point at ``u_part2`` (313.2, 135.4
-um), where the sign-off also found it. At the peak the partition's worst
-points lie at SRAM clock buffers, (71.0, 182.2) um on VDD.
+On the earlier layouts ``part-l7-l`` and ``top-n`` the peak VDD sum was
+3.56% at 1.25 times, over the limit, with the top's grid at 2.54%. The top's
+M8 and M9 mesh then had one 1.6 um strap of each net every 10 um; it now has
+one of 1.48 um every 5 um (``runs/top-x.rst``). The worst points of the top
+lie at the partitions' pins near the middle of the die, and those of the
+partition at SRAM clock buffers.
 
 The power behind each figure is given in the next table, at the typical
 corner.
@@ -1015,12 +1016,12 @@ corner.
 ======== ============= ========= ==========
 level    workload (mW) peak (mW) shift (mW)
 ======== ============= ========= ==========
-tse_part 29.33         46.93     14.52
-tse_top  132.94        211.26    65.68
+tse_part 29.04         46.34     14.41
+tse_top  131.56        208.08    64.96
 ======== ============= ========= ==========
 
-The workload figures are the sign-off's (runs ``signoff-part-d`` and
-``signoff-top-c``). The top's figures include its four partition instances.
+The workload figures are the sign-off's (runs ``signoff-part-e`` and
+``signoff-top-d``). The top's figures include its four partition instances.
 
 10.5 Activity
 -------------
@@ -1057,14 +1058,15 @@ the run never loads, and the logic behind them.
 10.6 Cross-checks
 -----------------
 
-Scaling each level's sign-off drop by its peak over its workload power
-(1.600 for the partition, 1.589 for the top) gives 3.84% on VDD and 2.89% on
-VSS at 1.25 times. This overstates the partition, whose worst points sit at
+On layouts ``part-l7-l`` and ``top-n``, scaling each level's sign-off drop
+by its peak over its workload power (1.600 for the partition, 1.589 for the
+top) gives 3.84% on VDD and 2.89% on VSS at 1.25 times. This overstates the partition, whose worst points sit at
 SRAM clock buffers, whose current changes little with the events (2.05 mV at
 the workload's power, 2.12 mV at the peak). The check judges the direct
 figures of section 10.4.
 
-With the activity window over the whole workload run, the same checks give
+On layouts ``part-l7-l`` and ``top-n``, with the activity window over the
+whole workload run, the same checks give
 the top 126.5 mW and 1.50% (VDD) and 1.10% (VSS), against the sign-off's
 132.9 mW, 1.64% and 1.18%. Scaled to the same power, the top's drops lie 2
 to 4% below the sign-off's. The partition, here ``u_part3`` of the top's
@@ -1073,8 +1075,8 @@ run where the sign-off runs the partition's own testbench, gives 27.8 mW,
 
 Before the shift simulation gave activity, the shift check took 0.5 toggles
 a test clock cycle on every scan flop and propagated it through the logic.
-The next table compares the two on the same layouts, as drops at shift
-power.
+The next table compares the two on layouts ``part-l7-l`` and ``top-n``, as
+drops at shift power.
 
 ======== ==== ============= ========== ===========
 level    rail power (mW)    estimate % simulated %

@@ -50,3 +50,5 @@ top-x,route,0.00,0,9.17,0,0,3098.0,d531338+
 signoff-slack-top-x,signoff,0.00,,5.10,,,3098.0,4706f87
 top-y,route,0.00,0,9.17,0,0,3104.9,2915ff6
 signoff-check-top-y,signoff,0.00,,5.83,,,,2915ff6
+signoff-part-e,signoff,18.72,,9.05,,0,8462.2,2915ff6
+signoff-top-d,signoff,0.00,,5.83,,0,3104.9,2915ff6

@@ -282,24 +282,55 @@ if {[llength $partitions]} {
     estimate_parasitics -placement
     set top_shift [expr {[mean_clock_arrival $::env(TEST_CLOCK) slow] - [mean_clock_arrival $::env(PORT_CLOCK) slow]}]
 }
+proc test_clock_gap {part test_pin test_clock top_shift} {
+    estimate_parasitics -placement
+    set target [expr {[pin_arrival $part/clk $::env(PORT_CLOCK) slow] + $top_shift}]
+    expr {$target - [pin_arrival $test_pin $test_clock slow]}
+}
+
+# Takes an inserted delay cell out again: its loads go back to its input net.
+proc remove_delay_cell {cell} {
+    set inst [sta::sta_to_db_inst $cell]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Each cell adds about 15 ps. A cell goes in while the pin is early, and
+# stays only if it leaves the pin nearer its aim than it was without it, so
+# that the pin ends within about half a cell's delay of the aim either way.
 foreach part $partitions {
     set test_pin $part/test_clk
     set test_clock [get_name [lindex [get_property [get_pins $test_pin] clocks] 0]]
-    set step 0.0
-    for {set added 0} {$added < 48} {incr added} {
-        estimate_parasitics -placement
-        set target [expr {[pin_arrival $part/clk $::env(PORT_CLOCK) slow] + $top_shift}]
-        set gap [expr {$target - [pin_arrival $test_pin $test_clock slow]}]
-        if {$gap - $step / 2 <= 0} break
+    set gap [test_clock_gap $part $test_pin $test_clock $top_shift]
+    set added 0
+    while {$gap > 0 && $added < 48} {
         set delay_cell [insert_buffer \
             -buffer_cell BUFx2_ASAP7_75t_L \
             -load_pins [get_pins $test_pin] \
             -buffer_name test_clock_delay \
             -net_name test_clock_delay_net \
             -location [pin_location [[$block findInst $part] findITerm test_clk]]]
+        set next [test_clock_gap $part $test_pin $test_clock $top_shift]
+        if {-$next > $gap} {
+            remove_delay_cell $delay_cell
+            set undone [test_clock_gap $part $test_pin $test_clock $top_shift]
+            puts [format "cts: %s test clock: a delay cell would leave it %+.1f ps from its aim, taken out (%+.1f ps without it)" \
+                      $part [expr {-$next}] [expr {-$undone}]]
+            if {abs($undone - $gap) > 0.5} {
+                error "cts: $part test clock moved from [expr {-$gap}] to [expr {-$undone}] ps by a cell put in and taken out"
+            }
+            break
+        }
         lappend test_delay_cells $delay_cell
-        estimate_parasitics -placement
-        set step [expr {$gap - ($target - [pin_arrival $test_pin $test_clock slow])}]
+        incr added
+        set gap $next
     }
     puts [format "cts: %s test clock %+.1f ps from its aim after %d delay cells" $part [expr {-$gap}] $added]
 }

@@ -272,16 +272,7 @@ foreach root $port_roots {
 # partition some hundreds of picoseconds before the top's registers. Delay
 # cells go in ahead of each partition's test clock pin until it is clocked
 # as its core clock pin is, with the top's own difference between its test
-# and core clocks added, less a lead.
-#
-# The lead: the partition's timing views carry no derate, so the top reads
-# hold into a partition some 11 ps better than flat timing does, where the
-# partition's own clock tree (about 190 ps at the fast corner) takes its 5%
-# (runs/top-z.rst: 10.6 to 11.0 ps at each partition in capture mode). The
-# capture pulses come 5 ns apart, so a partition clocked early costs setup
-# nothing, and the paths out of a partition into the top's registers had
-# 31 ps of hold or more in flat timing with no lead.
-set test_clock_lead 12.0
+# and core clocks added.
 set test_delay_cells {}
 set partitions [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm test_clk] eq "NULL"} continue
@@ -293,7 +284,7 @@ if {[llength $partitions]} {
 }
 proc test_clock_gap {part test_pin test_clock top_shift} {
     estimate_parasitics -placement
-    set target [expr {[pin_arrival $part/clk $::env(PORT_CLOCK) slow] + $top_shift - $::test_clock_lead}]
+    set target [expr {[pin_arrival $part/clk $::env(PORT_CLOCK) slow] + $top_shift}]
     expr {$target - [pin_arrival $test_pin $test_clock slow]}
 }
 

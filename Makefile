@@ -216,7 +216,7 @@ $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb flow/scripts/abstrac
 
 # One corner a session, because with several loaded every view takes the
 # slow corner's clock-to-output.
-$(RESULTS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.odb flow/scripts/view.tcl flow/scripts/clock_reports.tcl
+$(RESULTS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/final.odb flow/scripts/view.tcl flow/scripts/clock_reports.tcl $(VIEW_SDC_FILE)
 	CORNERS=$* $(PNR) $(SCRIPTS_DIR)/view.tcl > $(RESULTS_DIR)/logs/view_$*.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/view_$*.log; false)
 

@@ -58,8 +58,13 @@ and not a chip that reads the block's timing view.
 The top's abstract and timing views are written as the partition's are. The
 abstract comes from the routed database, and the Liberty is written one
 corner a session from constraints that hold clocks alone
-(``constraints/tse_top.views.sdc``), without drivers, loads, derates or
-uncertainty, which the chip applies. The seven clocks are propagated, the
+(``constraints/tse_top.views.sdc``), without drivers, loads or uncertainty,
+which the chip applies. The constraints carry the block's 5% on-chip
+variation (10% on the SRAMs): the writer applies it to the setup and hold
+arcs, whose clock and data paths inside the block the chip's derate cannot
+reach, and leaves the clock-to-output arcs plain, for the chip to derate.
+The partition's views are written the same way, from
+``constraints/tse_part.views.sdc``. The seven clocks are propagated, the
 test clocks are aligned as in capture, and ``test_mode`` and ``scan_en`` are
 left free.
 
@@ -125,8 +130,9 @@ supply them.
   on lockup latches, where the routed top borrows time, and their figures
   (2,614 to 2,743 ps of setup at the slow corner) do not match it. ``scan_en``
   changes only in a dead cycle, so these arcs must not be used.
-* Paths inside the block, apart from the minimum period, and the drive, load,
-  derate and uncertainty that the block's constraints apply.
+* Paths inside the block, apart from the minimum period, and the drive,
+  load, uncertainty and clock-to-output derate that the block's constraints
+  apply.
 
 2.3 Comparison with the routed top
 ----------------------------------
@@ -138,7 +144,8 @@ clock. Each arc was read at two of its table's index points, those nearest
 to clock and input slews of 20 and 80 ps and to loads of 10 and 46 fF beside
 the pin's own capacitance, so that no figure is interpolated. A setup or hold
 figure is taken from the slack of the worst path between the port and the
-clock edge, and a clock to output figure from the path's arrival.
+clock edge, with the view's derate, and a clock to output figure from the
+path's arrival, with the derate taken off as the view has it.
 
 A figure agrees when it lies within 1% or 0.5 ps of the routed one. That is
 the margin that sign-off allows between a Liberty view and the same view

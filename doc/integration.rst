@@ -324,7 +324,10 @@ GDS         merged layout with the standard cells and, at the top, the
 LEF         abstract with the signal pins, the M9 supply pins and obstructions
             over every layer that the block uses
 Liberty     timing model at the slow (SS, 0.63 V, 100 C), typical (TT,
-            0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
+            0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners; its setup
+            and hold arcs carry the block's own 5% on-chip variation
+            (10% on the SRAMs), and its clock-to-output arcs carry none, for
+            the chip to derate as it derates any cell
 netlist     Verilog netlist of the routed layout, without fill and tap cells
 SPEF        parasitics of the routed layout, one file a corner, with the same
             extraction in all three because the kit has one set of rules
@@ -336,6 +339,13 @@ pin order   every signal pin's edge, layer and position, written from the
 The views rest on the items below, which the chip's own checks should take
 into account.
 
+* The setup and hold arcs of the Liberty views hold the block's clock and
+  data paths behind each input, which the chip's derate cannot reach, so the
+  block's variation is written into them. Written without it, the views of
+  the partition read hold into a partition about 11 ps better at the fast
+  corner, and setup about 20 ps better at the slow one, than flat timing
+  across the levels did (``runs/top-z.rst``). A chip that derates the
+  block's instance must not apply a check derate to it again.
 * The SRAMs have typical-only timing views. The constraints give them twice
   the cells' 5% derate, and every SRAM arc in the slow and fast models comes
   from the typical view.

@@ -132,11 +132,25 @@ proc measure {kind port related edge clock_edge} {
 # only where the slews change. Only the measured arc's ports carry a delay:
 # an input delay on test_mode would reach the clock pins through the clock
 # muxes and move the clock arrival.
+#
+# The view's check arcs carry the derate of the view's constraints, and its
+# delay arcs do not (the writer leaves them plain), so the checks and the
+# clock latency are measured first with the derate, and the delay arcs then
+# with the derate taken off.
 set order [lsort -index 6 -real [lsort -index 7 -real [lsort -index 3 $arcs]]]
+set checks [lsearch -all -inline -regexp -index 1 $order {^(setup|hold|tree_min|tree_max)$}]
+set delays [lsearch -all -inline -regexp -index 1 $order {^(late|early|through_late|through_early)$}]
+if {[llength $checks] + [llength $delays] != [llength $order]} {
+    error "view_check: arcs of an unknown kind in the plan"
+}
 set current(clock_slew) ""
 set current(data_slew) ""
 set results [open $::env(VIEW_RESULTS) w]
-foreach arc $order {
+foreach arc [concat $checks [list UNSET_DERATE] $delays] {
+    if {$arc eq "UNSET_DERATE"} {
+        unset_timing_derate
+        continue
+    }
     lassign $arc number kind port related edge clock_edge clock_slew data_slew load
     if {$clock_slew ne $current(clock_slew)} {
         set_input_transition $clock_slew $clock_ports

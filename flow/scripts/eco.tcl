@@ -187,14 +187,15 @@ proc spare_hold_buffers {} {
 # u_part0's pin was 32 ps late at the slow corner after 12 cells, u_part2's
 # 25 ps after 3 (runs/top-z.rst). In capture the top's registers and the
 # partitions take aligned pulses, so a late partition loses hold on every
-# path into it. The partitions' views also carry no derate, so the top reads
-# hold into a partition about 11 ps better than flat timing does, where the
-# partition's own tree (about 190 ps at the fast corner) takes its 5%. Each
-# chain is therefore cut, from the pin end, to the length that brings the
-# pin nearest a point 12 ps ahead of the aim. Capture pulses are 5 ns
-# apart, so an early partition costs no setup, and its paths into the
-# top's registers are repaired for hold with the rest below. A chain is
-# only shortened: a partition that is early already stays as it is.
+# path into it: the 640 inputs of each partition that take the broadcast
+# features and weights among them. Each chain is therefore cut, from the
+# pin end, to the length that brings the pin nearest a point 12 ps ahead of
+# the aim. Capture pulses are 5 ns apart, so an early partition costs no
+# setup; the few paths out of a partition into the top's registers (the
+# maintenance busy flags into their synchronizers) had 31 ps of hold or
+# more at the fast corner with no lead, and are repaired for hold with the
+# rest below. A chain is only shortened: a partition that is early already
+# stays as it is.
 set test_clock_lead 12.0
 
 proc delay_chain {pin} {

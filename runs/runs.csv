@@ -52,3 +52,9 @@ top-y,route,0.00,0,9.17,0,0,3104.9,2915ff6
 signoff-check-top-y,signoff,0.00,,5.83,,,,2915ff6
 signoff-part-e,signoff,18.72,,9.05,,0,8462.2,2915ff6
 signoff-top-d,signoff,0.00,,5.83,,0,3104.9,2915ff6
+top-z,route,0.00,0,9.03,0,0,3164.7,3ffd307
+top-z2,route,-7.55,-11.05,9.16,0,0,3456.3,aedf773
+top-z3,route,0.00,0,8.99,0,0,3165.1,7271759
+signoff-slack-top-z3,signoff,0.00,,0.06,,,3165.1,7271759
+top-aa,route,0.00,0,9.16,0,0,3351.1,32b4d04
+signoff-slack-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04

@@ -58,3 +58,4 @@ top-z3,route,0.00,0,8.99,0,0,3165.1,7271759
 signoff-slack-top-z3,signoff,0.00,,0.06,,,3165.1,7271759
 top-aa,route,0.00,0,9.16,0,0,3351.1,32b4d04
 signoff-slack-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04
+signoff-record-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04

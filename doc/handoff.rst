@@ -82,9 +82,9 @@ sharpest clock edge.
 ======== ======================
 corner   ``clk`` latency (ps)
 ======== ======================
-slow     424.3 to 430.6
-typical  315.3 to 320.8
-fast     252.9 to 258.4
+slow     424.9 to 431.6
+typical  315.3 to 321.2
+fast     253.0 to 258.8
 ======== ======================
 
 2.2 Modes and arcs
@@ -152,23 +152,25 @@ the margin that sign-off allows between a Liberty view and the same view
 rebuilt (``rebuilt_percent``). Sign-off does not judge a block's Liberty
 against its layout, and no other margin has been set for the partition's
 views. The table gives the result of ``make handoff`` in the release run on
-layouts part-l7-n and top-y (``runs/release-1.0.rst``).
+layouts part-l7-n and top-aa (``runs/release-1.1.rst``).
 
 ======== ====== ====== ======= ========= ===================
 corner   arcs   agree  outside latch     largest difference
 ======== ====== ====== ======= ========= ===================
-slow     560    537    7       16        3.65 ps
-typical  560    532    12      16        3.69 ps
-fast     560    515    29      16        3.75 ps
+slow     560    520    24      16        4.02 ps
+typical  560    491    53      16        4.04 ps
+fast     560    459    85      16        4.06 ps
 ======== ====== ====== ======= ========= ===================
 
 Every hold, clock to output and clock latency figure agrees. The figures
-outside the margin are setup figures at five ports (``ev_instrument[0]``,
-``ev_instrument[7]``, ``ev_valid``, ``ring_in_data[0]`` and ``scan_in[35]``),
-and in each the view asks less than the routed top, so the view is
-optimistic there. On the earlier layouts part-l7-l and top-n the same
-comparison found 78 such figures, up to 2.63 ps, at other ports. Two causes
-were seen there.
+outside the margin are setup figures at eleven ports (``ev_instrument[0]``,
+``ev_instrument[7]``, ``ev_tag[0]``, ``ev_tag[15]``, ``ev_valid``,
+``ring_in_data[0]``, ``ring_in_data[7]``, ``ring_in_valid``, ``rst_n``,
+``scan_in[35]`` and ``test_mode``), and in each the view asks less than the
+routed top, so the view is optimistic there. On layout top-y, with views
+written without the derate, the same comparison found 7, 12 and 29 such
+figures at five ports, up to 3.75 ps, and on the earlier layouts part-l7-l
+and top-n 78, up to 2.63 ps, at other ports. Two causes were seen on top-n.
 
 * Inputs with a long net from the pin to the first buffer. At a sharp input
   edge the view and the routed top agree exactly (``ring_in_data[7]`` at the
@@ -182,7 +184,7 @@ were seen there.
 
 Because of these figures ``make handoff`` ends with a failure once every file
 and the manifest are written. Until the view is written without them, the
-chip should allow 3.8 ps more setup at the block's inputs than the view
+chip should allow 4.1 ps more setup at the block's inputs than the view
 gives. The arcs into the lockup latches (section 2.2) are listed as
 ``latch`` and were not compared.
 
@@ -208,7 +210,7 @@ order and ``clk`` lies at 255.516 um against a middle of 255.528 um.
 memory BIST simulation of every controller on the final netlists of both
 levels (``make scan-shift bist-netlist``), and summarizes them in
 ``build/handoff/simulations.txt``. The table gives the result in the
-release run on layouts part-l7-n and top-y.
+release run on layouts part-l7-n and top-aa.
 
 ========== ======= ================ ======= ================ ===========================
 level      chains  flops a chain    latches BIST controllers result

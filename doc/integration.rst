@@ -84,11 +84,11 @@ constraints, and the chip's jitter and its skew to the block's clock pins
 must fit within them. Every port delay counts from the clock's mean arrival
 at the block's own registers, so the chip's tree must deliver each clock to
 the block's pin earlier by the block's insertion delay. For clk that delay
-is 488.3 ps at the slow corner and 302.6 ps at the fast corner, from the pin
+is 441.7 ps at the slow corner and 272.1 ps at the fast corner, from the pin
 to the mean arrival at the top's registers, in the layout's own timing of
-``top-y``. The 578 event and score registers arrive 21.7 to 32.3 ps after
-that mean at the slow corner and 2.3 ps before to 0.7 ps after it at the fast
-corner, where sign-off measured at most 24.5 ps from the mean against the
+``top-aa``. The 578 event and score registers arrive 1.4 ps before to 5.4 ps
+after that mean at the slow corner and 10.8 to 4.9 ps before it at the fast
+corner, where sign-off measured at most 16.8 ps from the mean against the
 33.3 ps that it allows. The timing model carries each clock pin's insertion
 delay.
 
@@ -266,7 +266,7 @@ VSS  1.04% 7.3 mV   0.29% 2.0 mV   1.33% 9.3 mV   1.66% 11.6 mV   1.34% 9.4 mV
 ==== ============== ============== ============== =============== ===============
 
 The figures come from the IR checks of the release run on layouts
-``part-l7-n`` and ``top-y`` (Javari-TSE Specification, section 10.4). The
+``part-l7-n`` and ``top-aa`` (Javari-TSE Specification, section 10.4). The
 sum is an upper bound, because the two worst points need not lie on one
 path. The drop is linear in current, so the chip's own share must hold at
 the same 1.25 times the peak.

@@ -1,15 +1,15 @@
 .. ===========================================================================
-.. release_notes.rst   Contents and figures of block release 1.0
+.. release_notes.rst   Contents and figures of block release 1.1
 .. ===========================================================================
 
 ================================
-Javari-TSE Release Notes, 1.0
+Javari-TSE Release Notes, 1.1
 ================================
 
 1. Release
 ==========
 
-Release 1.0 hands over Javari-TSE, the tree-ensemble scoring block of the
+Release 1.1 hands over Javari-TSE, the tree-ensemble scoring block of the
 low-latency trading ASIC, in ASAP7 at 1.5 GHz. The block ``tse_top`` holds
 four instances of the hardened partition ``tse_part``, seven tree lanes each,
 and 145 SRAM macros. It scores one event every 4 cycles and returns its
@@ -23,14 +23,16 @@ The table identifies the release.
 item                            value
 =============================== ==============================================
 release commit                  the commit that adds these notes
-build and sign-off commit       2915ff6 (clean checkout, empty build folder)
+build commit                    32b4d04 (clean checkout, empty build folder)
+sign-off commit                 c4e7e03 (32b4d04 with the top's recorded
+                                figures)
 RTL                             frozen at commit f0c507c
 partition layout                ``part-l7-n``
-top layout                      ``top-y``
-partition sign-off run          ``signoff-part-e``, release bars
-top sign-off run                ``signoff-top-d``, release bars
+top layout                      ``top-aa``
+partition sign-off run          ``signoff-part-f``, release bars
+top sign-off run                ``signoff-top-e``, release bars
 sign-off command version        signoff 1.6d
-run record                      ``runs/release-1.0.rst``
+run record                      ``runs/release-1.1.rst``
 =============================== ==============================================
 
 2. Contents
@@ -60,31 +62,31 @@ The release contains the items below.
 =====================
 
 The table lists every target of the specification with the figure that the
-release's runs measured. Sign-off figures come from ``signoff-part-e`` and
-``signoff-top-d``, and the other figures from the project's checks in the
-same run, on layouts ``part-l7-n`` and ``top-y``.
+release's runs measured. Sign-off figures come from ``signoff-part-f`` and
+``signoff-top-e``, and the other figures from the project's checks in the
+same run, on layouts ``part-l7-n`` and ``top-aa``.
 
 =========================================== ===================================== =========================================
 target                                      limit                                 figure
 =========================================== ===================================== =========================================
 setup and hold, partition                   met in func, shift and capture, setup setup +18.7 ps, hold +9.0 ps
                                             at SS, hold at FF, 5% OCV
-setup and hold, top                         same                                  setup +14.6 ps in func, 0 ps at the
+setup and hold, top                         same                                  setup +36.4 ps in func, 0 ps at the
                                                                                   lockup latches in shift and capture,
-                                                                                  hold +5.8 ps
-setup and hold, flat across the hierarchy   same                                  met but capture hold at FF, -0.75 ps
-                                                                                  (listed as open)
-event and score ports                       300 ps input, 270 ps output delay     met, port registers within 24.6 ps
+                                                                                  hold +3.6 ps
+setup and hold, flat across the hierarchy   same                                  setup +15.8 ps in func, hold +9.1 ps,
+                                                                                  0 ps at the lockup latches in capture
+event and score ports                       300 ps input, 270 ps output delay     met, port registers within 16.8 ps
                                                                                   of the mean arrival
 ring and scan ports                         2.0 ns, 40% of the test period        met
-SLVT share                                  at most 28% of cells                  partition 11.7%, top 24.0%
+SLVT share                                  at most 28% of cells                  partition 11.7%, top 23.6%
 partition utilization                       62%                                   62.1% at the floorplan, 65.2% routed
 channels between partitions                 at most 10 um                         4.32 um
 static IR drop, peak                        3% per rail at 1.25 times, levels     VDD 2.61%, VSS 1.66% (estimate)
                                             summed
 static IR drop, shift                       3% per rail at 1.25 times, levels     VDD 0.76%, VSS 0.46% (estimate)
                                             summed
-hold buffers                                under 7% of cell area                 partition 1.95%, top 6.57%
+hold buffers                                under 7% of cell area                 partition 1.95%, top 5.63%
 scan chains                                 at most 1,600 flops, within 5%,       9 of 1,322 to 1,323 flops; 36 of
                                             lockup latch at every phase crossing  1,419 to 1,421 with one latch each
 outline                                     21,100 and 120,000 um2 (goals)        21,073 and 118,805 um2
@@ -118,31 +120,38 @@ The release has the weaknesses below, which the figures above do not show.
 * The top's comparison with the RTL covers the functional mode, with scan
   held off, and leaves 30 of its 13,854 points (``u_score.total``) to random
   cycles. The project proves that sum on its own (``make top-sum-equiv``).
-* The layout's clock trees extract a few picoseconds apart from sign-off's on
-  the paths from the port registers into the feature pipeline, so the top's
-  routed ECO stage keeps 9 ps of hold in its own timing to leave about 5 ps
-  at sign-off.
+* The layout's clock trees extract a few picoseconds apart from sign-off's,
+  so the top's routed ECO stage keeps 9 ps of hold in its own timing;
+  sign-off's worst hold is +3.6 ps. That path runs from ``u_part0``'s
+  maintenance busy flag into its synchronizer at the top in capture mode,
+  where flat timing reads +18.4 ps; why the view is 15 ps more pessimistic
+  there was not found.
+* ``u_part3``'s test clock reaches its pin 47 ps after its aim at the slow
+  corner, on a leaf of the ``test_clk4`` tree, and is covered by the top's
+  hold repair.
+* The partition's comparison with the RTL leaves 35 of its 37,243 points
+  (``u_sum.sum_q``) to random cycles, and no proof of its own covers them.
 * Mutants that no test catches remain (partition 2 and 4 in control logic,
   top 4 and 1), within the bars. They are listed in the sign-off reports.
-* The top's timing view differs from the routed top by up to 3.8 ps of input
-  setup on five ports whose first cell lies far from the pin, against the
-  tolerance of 1% or 0.5 ps (Javari-TSE Hand-off, section 2.3). The chip
-  should allow that much more setup at those inputs.
+* The top's timing view differs from the routed top by up to 4.1 ps of input
+  setup on eleven ports, against the tolerance of 1% or 0.5 ps (Javari-TSE
+  Hand-off, section 2.3). The chip should allow that much more setup at the
+  block's inputs.
 * The block holds 145 SRAMs, not the 125 of the requirements, because the
   sizing rule gave seven lanes.
 
 5. Open items
 =============
 
-Both release runs ended SIGNOFF PASS with nothing of their own open. Two
-project checks miss, and the first is listed in ``signoff/pending``:
+Both release runs ended SIGNOFF PASS with nothing of their own open, and
+every project check passes; ``signoff/pending`` lists nothing. One hand-off
+check misses: the top's timing view against the routed top (section 4).
 
-* Flat timing across the hierarchy finds hold in capture mode at the fast
-  corner 0.75 ps short, from the top's weight registers into ``u_part3``'s
-  event-weight registers. ``u_part3``'s test clock reaches its pin 16.5 ps
-  after its aim, because the delay cells ahead of a partition's test clock
-  pin come in steps of about 15 ps. A finer last step takes the miss out.
-* The hand-off check of the top's timing view (section 4).
+Against release 1.0, flat timing across the hierarchy is now met: the
+partitions' test clocks are aimed again on the routed top's extracted wires,
+and both levels' timing views carry their on-chip variation in their setup
+and hold arcs (``runs/top-z.rst``). The top's layout changed to ``top-aa``;
+the partition's layout is unchanged.
 
 The items below stay open beyond this release and belong to the chip.
 

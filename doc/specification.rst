@@ -987,7 +987,7 @@ its own.
 A partition cell sees the drop of its own grid and that of the top, so the
 3% limit applies to their sum. The table gives each level's worst static
 drop at the typical corner on the release layouts ``part-l7-n`` and
-``top-y``, their sum, and the sum at 1.25 times the power. The drops come
+``top-aa``, their sum, and the sum at 1.25 times the power. The drops come
 from the IR checks of ``make targets`` (``func-ir`` and ``shift-ir``), which
 feed each level as the sign-off does: the partition at its M6 supply pins,
 the top at the points of each net's M9 straps under its bumps. The sums come
@@ -997,10 +997,10 @@ is an upper bound, because the two worst points need not lie on one path.
 ===== ==== =========== ===== ===== =========== ======
 power rail partition % top % sum % sum x1.25 % result
 ===== ==== =========== ===== ===== =========== ======
-peak  VDD  0.298       1.792 2.091 2.61        met
-peak  VSS  0.289       1.039 1.327 1.66        met
+peak  VDD  0.298       1.792 2.090 2.61        met
+peak  VSS  0.289       1.040 1.329 1.66        met
 shift VDD  0.047       0.560 0.607 0.76        met
-shift VSS  0.043       0.326 0.370 0.46        met
+shift VSS  0.043       0.327 0.370 0.46        met
 ===== ==== =========== ===== ===== =========== ======
 
 On the earlier layouts ``part-l7-l`` and ``top-n`` the peak VDD sum was
@@ -1017,11 +1017,11 @@ corner.
 level    workload (mW) peak (mW) shift (mW)
 ======== ============= ========= ==========
 tse_part 29.04         46.34     14.41
-tse_top  131.56        208.08    64.96
+tse_top  131.65        208.64    65.37
 ======== ============= ========= ==========
 
-The workload figures are the sign-off's (runs ``signoff-part-e`` and
-``signoff-top-d``). The top's figures include its four partition instances.
+The workload figures are the sign-off's (runs ``signoff-part-f`` and
+``signoff-top-e``). The top's figures include its four partition instances.
 
 10.5 Activity
 -------------

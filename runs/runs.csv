@@ -59,3 +59,5 @@ signoff-slack-top-z3,signoff,0.00,,0.06,,,3165.1,7271759
 top-aa,route,0.00,0,9.16,0,0,3351.1,32b4d04
 signoff-slack-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04
 signoff-record-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04
+signoff-part-f,signoff,18.72,,9.05,,0,8462.2,32b4d04
+signoff-top-e,signoff,0.00,,3.56,,0,3351.1,c4e7e03

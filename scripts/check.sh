@@ -111,6 +111,7 @@ step top-early signoff_step "$LOG_DIR/top-early" signoff/tse_top.toml \
 step part-equivalence make part-equiv
 step top-equivalence make top-equiv
 step score-sum-equivalence make top-sum-equiv
+step part-sum-equivalence make part-sum-equiv
 
 wait
 collect_step part-function

@@ -14,7 +14,7 @@ from pathlib import Path
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\)\s*;",
                       re.M | re.S)
 PIN = re.compile(r"\.\s*(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-REGISTER_BIT = re.compile(r"^(.*)\[(\d+)\]\$_\w+$")
+REGISTER_BIT = re.compile(r"^(.*?)(?:\[(\d+)\])?\$_\w+$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
 
@@ -87,7 +87,7 @@ def cut(instances, cells, registers, data_pin):
     for cell, name, pins in instances:
         if fnmatch.fnmatchcase(name, registers):
             bit = REGISTER_BIT.match(name)
-            if not bit or data_pin not in pins:
+            if not bit or bit.group(2) is None or data_pin not in pins:
                 sys.exit(f"register_cone: {name} is no register bit with pin {data_pin}")
             ends[int(bit.group(2))] = net_name(pins[data_pin])
     if not ends:
@@ -111,7 +111,7 @@ def cut(instances, cells, registers, data_pin):
             bit = REGISTER_BIT.match(name)
             if not bit or pin not in ("Q", "QN"):
                 sys.exit(f"register_cone: the cone reaches {name}/{pin}, which is no register output")
-            starts[net] = (bit.group(1), int(bit.group(2)), pin == "QN")
+            starts[net] = (bit.group(1), int(bit.group(2) or 0), pin == "QN")
             continue
         inside.add(index)
         for other, connected in pins.items():
@@ -133,22 +133,64 @@ def register_widths(instances):
     for _, name, _ in instances:
         bit = REGISTER_BIT.match(name)
         if bit:
-            widths[bit.group(1)] = max(widths.get(bit.group(1), 0), int(bit.group(2)) + 1)
+            widths[bit.group(1)] = max(widths.get(bit.group(1), 0), int(bit.group(2) or 0) + 1)
     return widths
 
 
-def write_cone(path, module, output, instances, ends, starts, inside, prefix, swap):
+# Each start register becomes bits of a cone input. Without --input the
+# input is the register's name below the prefix, and the reference takes the
+# RTL register of that name. A --input name may hold * for the index of a
+# generate loop, whose copies then sit side by side in one input.
+def input_map(arguments, instances, starts):
     widths = register_widths(instances)
+    rules = []
+    for register, signal in arguments.input or []:
+        pattern = re.escape(register).replace(r"\*", r"(\d+)")
+        rules.append((re.compile(pattern + "$"), signal))
+
+    sources = {}
+    for register in sorted({register for register, _, _ in starts.values()}):
+        if not rules:
+            if not register.startswith(arguments.prefix):
+                sys.exit(f"register_cone: the cone reaches {register}, outside {arguments.prefix}")
+            sources[register] = (register[len(arguments.prefix):] + ".q", 0)
+            continue
+        for pattern, signal in rules:
+            found = pattern.match(register)
+            if found:
+                index = int(found.group(1)) if pattern.groups else 0
+                sources[register] = (signal, index * widths[register])
+                break
+        else:
+            sys.exit(f"register_cone: the cone reaches {register}, which no --input names")
+
+    # Inputs are as wide as every register that feeds them, read or not
+    spans = {}
+    for register, width in widths.items():
+        for pattern, signal in rules:
+            found = pattern.match(register)
+            if found:
+                index = int(found.group(1)) if pattern.groups else 0
+                spans[signal] = max(spans.get(signal, 0), (index + 1) * width)
+                break
+    for register, (signal, _) in sources.items():
+        spans.setdefault(signal, widths[register])
+    return sources, spans
+
+
+def port_name(signal, inverted):
+    base = signal[:-2] if signal.endswith(".q") else signal
+    return base.replace(".", "_") + ("_n" if inverted else "")
+
+
+def write_cone(path, module, output, instances, ends, starts, inside, sources, spans, swap):
     buses = {}
-    for register, bit, inverted in starts.values():
-        if not register.startswith(prefix):
-            sys.exit(f"register_cone: the cone reaches {register}, outside {prefix}")
-        port = register[len(prefix):].replace(".", "_") + ("_n" if inverted else "")
-        buses[port] = widths[register]
     rename = {}
     for net, (register, bit, inverted) in starts.items():
-        port = register[len(prefix):].replace(".", "_") + ("_n" if inverted else "")
-        rename[net] = f"{port}[{bit}]"
+        signal, offset = sources[register]
+        port = port_name(signal, inverted)
+        buses[port] = (spans[signal], signal, inverted)
+        rename[net] = f"{port}[{offset + bit}]"
     for bit, net in ends.items():
         if net in rename:
             sys.exit(f"register_cone: {output}[{bit}] comes straight from a register")
@@ -186,7 +228,7 @@ def write_cone(path, module, output, instances, ends, starts, inside, prefix, sw
     ports = sorted(buses) + [output]
     text = [f"// generated-by: scripts/register_cone.py", f"module {module} ({', '.join(ports)});"]
     for port in sorted(buses):
-        text.append(f"  input [{buses[port] - 1}:0] {port};")
+        text.append(f"  input [{buses[port][0] - 1}:0] {port};")
     text.append(f"  output [{width - 1}:0] {output};")
     for net in sorted(inner):
         text.append(f"  wire {escape(net)};")
@@ -199,18 +241,20 @@ def write_cone(path, module, output, instances, ends, starts, inside, prefix, sw
 # ----------------------------------------------------------------------------
 #  Reference from the RTL
 # ----------------------------------------------------------------------------
-# The RTL's registers are turned into ports, and a wrapper gives the result
-# the ports of the cone: X_n takes the complement of register X.
+# The RTL's registers are turned into ports (X.q and X.d), and a wrapper
+# gives the result the ports of the cone: X_n takes the complement of X.
+# The output ports are dropped before the registers are exposed, because a
+# register that drives an output (sum_q into partial_sum) would otherwise be
+# exposed under the port's name as well, and its own X.q would read nothing.
 def write_reference(arguments, buses, width, work):
     connections = []
     for port in sorted(buses):
-        register = port[:-2] if port.endswith("_n") else port
-        value = f"~{port}" if port.endswith("_n") else port
-        connections.append(f".\\{register}.q ({value})")
-    connections.append(f".\\{arguments.output}.d ({arguments.output})")
+        signal, inverted = buses[port][1:]
+        connections.append(f".{escape(signal)}({'~' if inverted else ''}{port})")
+    connections.append(f".{escape(arguments.output + '.d')}({arguments.output})")
     wrapper = [f"module {arguments.module} ({', '.join(sorted(buses) + [arguments.output])});"]
     for port in sorted(buses):
-        wrapper.append(f"  input [{buses[port] - 1}:0] {port};")
+        wrapper.append(f"  input [{buses[port][0] - 1}:0] {port};")
     wrapper.append(f"  output [{width - 1}:0] {arguments.output};")
     wrapper.append(f"  {arguments.module}_rtl cut ({', '.join(connections)});")
     wrapper.append("endmodule")
@@ -219,10 +263,15 @@ def write_reference(arguments, buses, width, work):
     script = [f"read_verilog -sv {' '.join(arguments.rtl)}"]
     if arguments.rtl_lib:
         script.append(f"read_verilog -sv -lib {' '.join(arguments.rtl_lib)}")
+    parameters = "".join(f" -chparam {item.replace('=', ' ', 1)}" for item in arguments.rtl_param)
     script += [
-        f"hierarchy -top {arguments.rtl_top}",
+        f"hierarchy -top {arguments.rtl_top}{parameters}",
         "proc",
+        "setattr -set keep 1 t:$dff",
+        "delete -port o:*",
+        "opt_clean -purge",
         "expose -evert-dff t:$dff",
+        "setattr -unset keep t:$dff",
         f"delete -port o:* o:\\{arguments.output}.d %d",
         "opt_clean -purge",
         f"rename {arguments.rtl_top} {arguments.module}_rtl",
@@ -248,6 +297,8 @@ def main():
     parser.add_argument("--registers", required=True, help="instance names of the register bits")
     parser.add_argument("--pin", default="D")
     parser.add_argument("--prefix", default="", help="hierarchy taken off the start registers' names")
+    parser.add_argument("--input", nargs=2, action="append", metavar=("REGISTER", "SIGNAL"),
+                        help="start register and the RTL port or register (X.q) it stands for; * is a loop index")
     parser.add_argument("--module", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--swap", nargs=2, metavar="PORT_BIT")
@@ -255,6 +306,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", help="RTL of the register's module, for the reference")
     parser.add_argument("--rtl-lib", nargs="*", default=[], help="RTL read as black boxes")
     parser.add_argument("--rtl-top")
+    parser.add_argument("--rtl-param", nargs="*", default=[], metavar="NAME=VALUE")
     parser.add_argument("--reference", help="where the reference goes")
     arguments = parser.parse_args()
 
@@ -262,14 +314,15 @@ def main():
     instances = read_module(arguments.netlist, arguments.top)
     missing = sorted({cell for cell, _, _ in instances if cell not in cells})
     ends, starts, inside = cut(instances, cells, arguments.registers, arguments.pin)
+    sources, spans = input_map(arguments, instances, starts)
     buses, width = write_cone(arguments.out, arguments.module, arguments.output, instances, ends,
-                              starts, inside, arguments.prefix, arguments.swap)
+                              starts, inside, sources, spans, arguments.swap)
     used = sorted({instances[index][0] for index in inside})
     unknown = [cell for cell in used if cell in missing]
     if unknown:
         sys.exit(f"register_cone: no Liberty cell for {' '.join(unknown)}")
     print(f"register_cone: {arguments.output}[{width - 1}:0] from {len(inside)} cells; inputs "
-          + ", ".join(f"{port}[{bits - 1}:0]" for port, bits in sorted(buses.items())))
+          + ", ".join(f"{port}[{bus[0] - 1}:0]" for port, bus in sorted(buses.items())))
     if arguments.reference:
         if not arguments.rtl or not arguments.rtl_top:
             sys.exit("register_cone: --reference needs --rtl and --rtl-top")

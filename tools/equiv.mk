@@ -2,7 +2,8 @@
 #  equiv.mk   eqcheck of each level's routed netlist against the RTL
 # ============================================================================
 
-.PHONY: part-equiv top-equiv part-equiv-fault top-sum-equiv top-sum-equiv-fault
+.PHONY: part-equiv top-equiv part-equiv-fault top-sum-equiv top-sum-equiv-fault \
+        part-sum-equiv part-sum-equiv-fault
 
 EQUIV_DIR          ?= build/equiv
 EQUIV_THREADS      ?= 4
@@ -88,7 +89,7 @@ part-equiv-fault: macro-views $(PART_EQUIV_BUILD)
 # out of the routed netlist, at the partials and bias_word registers, and
 # proves it equal to the RTL's sum over every value of those registers.
 SUM_CUT_FLAGS = --top tse_top --lib $(EQUIV_CELL_LIBS) --registers 'u_score.total[[]*[]]$$_DFF_P_' \
-                --prefix u_score. --module score_sum --output total \
+                --prefix u_score. --output total \
                 --rtl rtl/tse_score.sv --rtl-lib rtl/tse_sram_256x64.sv --rtl-top tse_score
 
 SUM_COMMA := ,
@@ -96,27 +97,54 @@ SUM_EMPTY :=
 SUM_SPACE := $(SUM_EMPTY) $(SUM_EMPTY)
 SUM_LIBS   = $(subst $(SUM_SPACE),$(SUM_COMMA)$(SUM_SPACE),$(foreach lib,$(EQUIV_CELL_LIBS),'$(abspath $(lib))'))
 
-# $(1) work folder, $(2) further cut flags, $(3) the exit of eqcheck that passes
+# $(1) work folder, $(2) netlist, $(3) cut flags, $(4) module of the cone,
+# $(5) the exit of eqcheck that passes
 define SUM_CHECK
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	python3 scripts/register_cone.py --netlist $(TOP_EQUIV_NETLIST) $(SUM_CUT_FLAGS) \
-	    --out $(1)/in/net.v --reference $(1)/in/ref.v $(2)
+	python3 scripts/register_cone.py --netlist $(2) $(3) --module $(4) \
+	    --out $(1)/in/net.v --reference $(1)/in/ref.v
 	{ echo "input_paths:"; echo "  - ['in/ref.v']"; echo "  - ['in/net.v']"; \
-	  echo "verilog_design1_top: 'score_sum'"; echo "verilog_design2_top: 'score_sum'"; \
+	  echo "verilog_design1_top: '$(4)'"; echo "verilog_design2_top: '$(4)'"; \
 	  echo "liberty_files: [$(SUM_LIBS)]"; \
 	  echo "coarse_cells: true"; echo "threads: $(EQUIV_THREADS)"; echo "budget_wall_s: $(EQUIV_WALL)"; \
 	  echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(1)/job.yaml
 	cd "$$(realpath $(1))" && { status=0; \
 	    /usr/bin/time -f "%e s %M KB" -o runtime.txt eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	    || status=$$?; tail -4 eqcheck.out; cat runtime.txt; \
-	    echo "equiv score sum: eqcheck exit $$status, $(3) expected"; test $$status -eq $(3); }
+	    echo "equiv $(4): eqcheck exit $$status, $(5) expected"; test $$status -eq $(5); }
 endef
 
 top-sum-equiv: $(TOP_EQUIV_BUILD)
-	$(call SUM_CHECK,$(EQUIV_DIR)/score_sum,,0)
+	$(call SUM_CHECK,$(EQUIV_DIR)/score_sum,$(TOP_EQUIV_NETLIST),$(SUM_CUT_FLAGS),score_sum,0)
 
 # Bits 0 and 1 of the first partial sum exchanged at the cone's inputs must
 # be found unequal (exit 1)
 top-sum-equiv-fault: $(TOP_EQUIV_BUILD)
-	$(call SUM_CHECK,$(EQUIV_DIR)/score_sum_fault,--swap 'partials_n[0]' 'partials_n[1]',1)
+	$(call SUM_CHECK,$(EQUIV_DIR)/score_sum_fault,$(TOP_EQUIV_NETLIST),$(SUM_CUT_FLAGS) \
+	    --swap 'partials_n[0]' 'partials_n[1]',score_sum,1)
+
+# ----------------------------------------------------------------------------
+#  Partition sum
+# ----------------------------------------------------------------------------
+# The same gap at the partition: sign-off leaves the next state of
+# u_sum.sum_q to random cycles and part-equiv compares no register as such.
+# The cone of those 38 registers' D pins is cut at the lane sums, the
+# residual and its valid flag, and at sum_q itself, which the enable holds.
+# Those registers sit in other modules than sum_q, so each is named as the
+# port of tse_part_sum that it feeds, the lanes side by side in lane_sum.
+PART_SUM_CUT_FLAGS = --top tse_part --lib $(EQUIV_CELL_LIBS) --registers 'u_sum.sum_q[[]*[]]$$_DFFE_PP_' \
+                     --input 'g_lane[*].u_lane.u_sum.lane_sum' lane_sum \
+                     --input u_linear.residual residual \
+                     --input u_linear.residual_valid residual_valid \
+                     --input u_sum.sum_q sum_q.q \
+                     --output sum_q --rtl rtl/tse_part_sum.sv --rtl-top tse_part_sum --rtl-param LANES=$(LANES)
+
+part-sum-equiv: $(PART_EQUIV_BUILD)
+	$(call SUM_CHECK,$(EQUIV_DIR)/part_sum,$(PART_EQUIV_NETLIST),$(PART_SUM_CUT_FLAGS),part_sum,0)
+
+# Bits 0 and 1 of lane 0's sum exchanged at the cone's inputs must be found
+# unequal (exit 1)
+part-sum-equiv-fault: $(PART_EQUIV_BUILD)
+	$(call SUM_CHECK,$(EQUIV_DIR)/part_sum_fault,$(PART_EQUIV_NETLIST),$(PART_SUM_CUT_FLAGS) \
+	    --swap 'lane_sum_n[0]' 'lane_sum_n[1]',part_sum,1)

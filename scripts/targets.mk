@@ -54,8 +54,10 @@ $(WORKLOAD_ACTIVITY): $(LEVEL_DEFS)
 # read without its parasitics, a missing partition SPEF, IR limits at a
 # tenth of their values, a missing activity file, a demand that every pin
 # be annotated (the partition's four unconnected adder outputs never are),
-# and the summed IR limit at half its value. The last three must fail for
-# that reason alone, and the budget's needs the results of make targets.
+# the summed IR limit at half its value, and peak drops at half their
+# values, below the sign-off's at the workload's power. The last four must
+# fail for that reason alone, and the budget's two need the results of make
+# targets.
 DEMO_OUT = build/targets/demo
 
 # demo NAME, COMMAND, message that the failure must print
@@ -74,3 +76,4 @@ targets-demo: $(LEVEL_DEFS) $(SHIFT_ACTIVITY)
 	$(call target_demo,missing,scripts/shift_ir --activity $(DEMO_OUT)/missing.saif --out $(DEMO_OUT),is missing)
 	$(call target_demo,annotated,scripts/shift_ir --levels tse_part --min-annotated 100 --activity $(SHIFT_ACTIVITY) --out $(DEMO_OUT),fewer than 100)
 	$(call target_demo,budget,scripts/ir_budget --limit-scale 0.5,MISSED)
+	$(call target_demo,workload,scripts/ir_budget --peak-scale 0.5,at the workload's power)

@@ -987,21 +987,37 @@ its own.
 A partition cell sees the drop of its own grid and that of the top, so the
 3% limit applies to their sum. The table gives each level's worst static
 drop at the typical corner on the release layouts ``part-l7-n`` and
-``top-aa``, their sum, and the sum at 1.25 times the power. The drops come
-from the IR checks of ``make targets`` (``func-ir`` and ``shift-ir``), which
-feed each level as the sign-off does: the partition at its M6 supply pins,
-the top at the points of each net's M9 straps under its bumps. The sums come
-from ``ir-budget``, which fails where one exceeds 3% at 1.25 times. The sum
-is an upper bound, because the two worst points need not lie on one path.
+``top-aa``, their sum, and the sum at 1.25 times the power. The simulated
+rows come from the IR checks of ``make targets`` (``func-ir`` and
+``shift-ir``) in the release run of commit 32b4d04, which feed each level
+as the sign-off does: the partition at its M6 supply pins, the top at the
+points of each net's M9 straps under its bumps. The scaled rows take the
+drops of the sign-off runs ``signoff-part-f`` and ``signoff-top-e`` at the
+workload's power and multiply each level's by its peak over workload
+power, 1.596 for the partition and 1.585 for the top. A sum is an upper
+bound, because the two worst points need not lie on one path.
 
-===== ==== =========== ===== ===== =========== ======
-power rail partition % top % sum % sum x1.25 % result
-===== ==== =========== ===== ===== =========== ======
-peak  VDD  0.298       1.792 2.090 2.61        met
-peak  VSS  0.289       1.040 1.329 1.66        met
-shift VDD  0.047       0.560 0.607 0.76        met
-shift VSS  0.043       0.327 0.370 0.46        met
-===== ==== =========== ===== ===== =========== ======
+===== =============== ==== =========== ===== ===== =========== ==========
+power basis           rail partition % top % sum % sum x1.25 % result
+===== =============== ==== =========== ===== ===== =========== ==========
+peak  simulated       VDD  0.298       1.792 2.090 2.61        met
+peak  simulated       VSS  0.289       1.040 1.329 1.66        met
+peak  sign-off scaled VDD  0.460       1.830 2.290 2.86        not judged
+peak  sign-off scaled VSS  0.416       1.490 1.906 2.38        not judged
+shift simulated       VDD  0.047       0.560 0.607 0.76        met
+shift simulated       VSS  0.043       0.327 0.370 0.46        met
+===== =============== ==== =========== ===== ===== =========== ==========
+
+The target is judged on the simulated peak, 2.61% on VDD and 1.66% on VSS,
+and is met. The scaled figure would meet it as well, at 2.86% on VDD, but
+it describes currents that the block cannot draw. It raises the clock
+trees' and the SRAMs' currents with the events, which neither follows,
+while the partition's worst drop is almost all clock current (section
+10.6). ``ir-budget`` computes both figures and prints where each level's
+worst drop lies. It fails where a simulated sum exceeds 3% at 1.25 times,
+or where a level's simulated peak drop falls below its sign-off drop at the
+workload's power, since the event window would then miss currents of the
+workload run.
 
 On the earlier layouts ``part-l7-l`` and ``top-n`` the peak VDD sum was
 3.56% at 1.25 times, over the limit, with the top's grid at 2.54%. The top's
@@ -1055,15 +1071,95 @@ window are taken as static. In the peak window these are 1.47% of the
 partition's nets: the outputs of 224 maintenance read-data registers that
 the run never loads, and the logic behind them.
 
-10.6 Cross-checks
------------------
+10.6 Scaled sign-off drop
+-------------------------
 
-On layouts ``part-l7-l`` and ``top-n``, scaling each level's sign-off drop
-by its peak over its workload power (1.600 for the partition, 1.589 for the
-top) gives 3.84% on VDD and 2.89% on VSS at 1.25 times. This overstates the partition, whose worst points sit at
-SRAM clock buffers, whose current changes little with the events (2.05 mV at
-the workload's power, 2.12 mV at the peak). The check judges the direct
-figures of section 10.4.
+The scaled figure of section 10.4 holds only if every current of a level
+rises from the workload to the peak by the level's power ratio. The next
+table gives each level's power by group at the typical corner: the
+sign-off's at the workload's activity (``signoff-part-f`` and
+``signoff-top-e``), the same times the power ratio, and the peak window's
+(``func-ir`` in the release run), on ``part-l7-n`` and ``top-aa``.
+
+======== =========== ============= =========== =========
+level    group       workload (mW) scaled (mW) peak (mW)
+======== =========== ============= =========== =========
+tse_part clock trees 5.82          9.28        6.43
+tse_part registers   8.16          13.02       14.64
+tse_part logic       1.00          1.59        11.27
+tse_part SRAMs       14.07         22.44       14.00
+tse_part total       29.04         46.34       46.34
+tse_top  partitions  116.17        184.11      185.35
+tse_top  clock trees 2.45          3.88        2.84
+tse_top  registers   3.05          4.83        4.93
+tse_top  logic       0.75          1.19        6.32
+tse_top  SRAMs       9.23          14.63       9.20
+tse_top  total       131.65        208.64      208.64
+======== =========== ============= =========== =========
+
+Leakage is counted within the groups, 0.11 mW of the partition's workload
+power and 0.09 mW of its peak. The SRAMs draw the full-rate figures of
+section 10.1 in both runs, since the sign-off enters them from the limits
+whatever the activity. The clock trees run at 1.5 GHz through the whole
+workload run, BIST and model loading included, so their power changes
+little with the events. In the partition 452 of the 559 clock tree cells,
+with 5.75 of its 5.82 mW, draw within 5% of the same power in both runs. In
+the partition the scaling adds 8.4 mW of SRAM and 2.9 mW of clock power
+that the peak does not draw, and leaves out 9.7 mW of logic and 1.6 mW of
+registers that it does.
+
+Where these currents flow decides the drop. The partition's worst VDD point
+lies at the same cell at both powers, ``sram_clock_buffer6639`` at
+(70.96, 182.25) um, in a cluster of three SRAM clock buffers and a leaf
+clock buffer (BUFx12f) within 1 um of each other. The four draw 156 uA at
+the workload's activity and 157 uA at the peak, and scaling makes them
+249 uA. The worst VSS point, ``sram_clock_buffer6617`` at (9.13, 144.18) um,
+lies in a like cluster at the west edge. The partition's grid was solved
+with the currents of each group alone, with the model of ``func-ir``, which
+gives the sign-off's 2.02 mV and 1.83 mV at the workload's power (run record
+"Peak IR drop by current group"). The next table gives each group's drop at
+the two points.
+
+===== =========== ============= =========== =========
+rail  group       workload (mV) scaled (mV) peak (mV)
+===== =========== ============= =========== =========
+VDD   clock trees 1.964         3.134       1.970
+VDD   registers   0.049         0.078       0.087
+VDD   logic       0.004         0.006       0.032
+VDD   SRAMs       0.000         0.000       0.000
+VDD   total       2.017         3.218       2.088
+VSS   clock trees 1.702         2.716       1.709
+VSS   registers   0.083         0.132       0.137
+VSS   logic       0.018         0.029       0.152
+VSS   SRAMs       0.024         0.038       0.024
+VSS   total       1.827         2.915       2.022
+===== =========== ============= =========== =========
+
+The totals are 0.288%, 0.460% and 0.298% of 0.7 V on VDD, and 0.261%,
+0.416% and 0.289% on VSS. Clock current makes 97% of the VDD drop at the
+workload's power and 94% at the peak, so the scaled 0.460% asks 60% more
+current of clock buffers that run at a fixed frequency. Scaling only the
+registers and logic, with the clock trees and SRAMs as signed off, gives
+0.293% on VDD and 0.277% on VSS, close to the peak analysis.
+
+The top's worst VDD point lies at ``u_part1``'s supply pins near the middle
+of the die, (197.88, 135.36) um, at both powers. The partitions' currents
+rule there and rise with the partition's power, so the drop rises 1.552
+times for a power ratio of 1.585, and the scaled 1.830% lies close to the
+simulated 1.792%. The top's worst VSS point at the workload's power lies at
+the leaf clock buffer ``clkbuf_leaf_40__05097_`` at (489.78, 219.24) um in
+the east column. Its drop rises from 6.58 to 7.16 mV at the peak, where
+scaling makes it 10.43 mV (1.490%), and the worst point at the peak moves
+to ``u_part1`` at 7.28 mV (1.040%).
+
+The scaled figure thus overstates the partition's drop by 54% and the
+top's VSS drop by 43%, and the target is judged on the simulated peak. No
+window of BIST or model loading was simulated on its own. At the worst
+points the clock buffers draw the same in the workload's average as in the
+peak window.
+
+10.7 Cross-checks
+-----------------
 
 On layouts ``part-l7-l`` and ``top-n``, with the activity window over the
 whole workload run, the same checks give

@@ -9,7 +9,8 @@ HANDOFF_CHECKS   = $(HANDOFF_DIR)/checks
 HANDOFF_PART_DIR = $(abspath $(HANDOFF_BUILD)/tse_part)
 HANDOFF_TOP_DIR  = $(abspath $(HANDOFF_BUILD)/tse_top)
 HANDOFF_CORNERS  = slow typical fast
-HANDOFF_CLOCK    = $(strip $(shell sed -n 's/^PORT_CLOCK *= *//p' flow/tse_top/config.mk))
+HANDOFF_CLOCK    = $(strip $(shell sed -n 's/^PORT_CLOCK *= *//p' flow/$(1)/config.mk))
+HANDOFF_LEVELS   = tse_part tse_top
 
 HANDOFF_PART = $(MAKE) --no-print-directory DESIGN_CONFIG=flow/tse_part/config.mk \
                RESULTS_DIR=$(HANDOFF_PART_DIR) PNR_THREADS=$(HANDOFF_THREADS)
@@ -49,30 +50,35 @@ handoff-files:
 	scripts/handoff merge --top $(HANDOFF_TOP_DIR)/final.gds --part $(HANDOFF_PART_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
-#  Top view against the routed top
+#  Views against the routed levels
 # ----------------------------------------------------------------------------
-# handoff_view CORNER: plan the sample arcs from the view, time them on the
-# routed top with its SPEF, and compare
+HANDOFF_tse_part = $(HANDOFF_PART)
+HANDOFF_tse_top  = $(HANDOFF_TOP)
+HANDOFF_VIEWS    = $(HANDOFF_CHECKS)/views
+
+# handoff_view LEVEL, CORNER: plan the sample arcs from the level's view,
+# time them on the routed level with its SPEF, and compare
 define handoff_view
-	scripts/view_compare plan --view $(HANDOFF_TOP_DIR)/tse_top_$(1).lib \
-	    --plan $(HANDOFF_CHECKS)/views/$(1).plan --port-clock $(HANDOFF_CLOCK)
-	+$(HANDOFF_TOP) run SCRIPT=scripts/view_check.tcl TIMING=CORNERS=$(1) \
-	    VIEW_PLAN=$(abspath $(HANDOFF_CHECKS)/views/$(1).plan) \
-	    VIEW_RESULTS=$(abspath $(HANDOFF_CHECKS)/views/$(1).results) \
-	    > $(HANDOFF_CHECKS)/views/$(1).log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/views/$(1).log; false)
-	scripts/view_compare compare --view $(HANDOFF_TOP_DIR)/tse_top_$(1).lib \
-	    --port-clock $(HANDOFF_CLOCK) --results $(HANDOFF_CHECKS)/views/$(1).results --corner $(1) \
-	    --out $(HANDOFF_DIR)/tse_top/view_timing_$(1).txt || touch $(HANDOFF_CHECKS)/views/$(1).failed
+	scripts/view_compare plan --view $(abspath $(HANDOFF_BUILD))/$(1)/$(1)_$(2).lib \
+	    --plan $(HANDOFF_VIEWS)/$(1)_$(2).plan --port-clock $(call HANDOFF_CLOCK,$(1))
+	+$(HANDOFF_$(1)) run SCRIPT=scripts/view_check.tcl TIMING=CORNERS=$(2) \
+	    VIEW_PLAN=$(abspath $(HANDOFF_VIEWS)/$(1)_$(2).plan) \
+	    VIEW_RESULTS=$(abspath $(HANDOFF_VIEWS)/$(1)_$(2).results) \
+	    > $(HANDOFF_VIEWS)/$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_VIEWS)/$(1)_$(2).log; false)
+	scripts/view_compare compare --view $(abspath $(HANDOFF_BUILD))/$(1)/$(1)_$(2).lib \
+	    --port-clock $(call HANDOFF_CLOCK,$(1)) --results $(HANDOFF_VIEWS)/$(1)_$(2).results \
+	    --corner $(2) --out $(HANDOFF_DIR)/$(1)/view_timing_$(2).txt || touch $(HANDOFF_VIEWS)/$(1)_$(2).failed
 
 endef
 
-# Every corner is compared before a failure is reported.
+# Every level and corner is compared before a failure is reported.
+# HANDOFF_LEVELS=tse_part compares one level alone.
 handoff-views:
-	mkdir -p $(HANDOFF_CHECKS)/views $(HANDOFF_DIR)/tse_top
-	rm -f $(HANDOFF_CHECKS)/views/*.failed
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(corner)))
-	failed="$$(cd $(HANDOFF_CHECKS)/views && ls *.failed 2>/dev/null | sed 's/\.failed$$//')"; \
-	    [ -z "$$failed" ] || { echo "top view outside its tolerance at:" $$failed; exit 1; }
+	mkdir -p $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS))
+	rm -f $(HANDOFF_VIEWS)/*.failed
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(level),$(corner))))
+	failed="$$(cd $(HANDOFF_VIEWS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//')"; \
+	    [ -z "$$failed" ] || { echo "views outside their tolerance:" $$failed; exit 1; }
 
 # ----------------------------------------------------------------------------
 #  Pin order
@@ -114,6 +120,7 @@ handoff-manifest:
 # view of the fast corner compared with the routed top at the slow one,
 # which must fail on the clock pin latency.
 HANDOFF_DEMO = $(HANDOFF_CHECKS)/demo
+TOP_CLOCK    = $(call HANDOFF_CLOCK,tse_top)
 
 # handoff_demo NAME, COMMAND, message that the failure must print
 define handoff_demo
@@ -130,5 +137,5 @@ handoff-demo:
 	$(call handoff_demo,merge,scripts/handoff merge --top $(HANDOFF_PART_DIR)/final.gds \
 	    --part $(HANDOFF_PART_DIR)/final.gds,tse_part is not placed)
 	$(call handoff_demo,views,scripts/view_compare compare --view $(HANDOFF_TOP_DIR)/tse_top_fast.lib \
-	    --port-clock $(HANDOFF_CLOCK) --results $(HANDOFF_CHECKS)/views/slow.results --corner fast-against-slow \
-	    --out $(HANDOFF_DEMO)/views.txt,min_clock_tree_path $(HANDOFF_CLOCK) $(HANDOFF_CLOCK) rise at)
+	    --port-clock $(TOP_CLOCK) --results $(HANDOFF_VIEWS)/tse_top_slow.results --corner fast-against-slow \
+	    --out $(HANDOFF_DEMO)/views.txt,min_clock_tree_path $(TOP_CLOCK) $(TOP_CLOCK) rise at)

@@ -44,31 +44,43 @@ foreach port [all_inputs] {
 # ----------------------------------------------------------------------------
 #  Path figures
 # ----------------------------------------------------------------------------
-# Launch and capture edge times, data arrival and slack of the one path that
-# a report holds, or an empty list where it holds none. A path into a latch
+# Launch and capture edge times, data arrival and slack of the worst path
+# that a report holds, or an empty list where it holds none. A report holds
+# a path for each path group, so a port checked both at a register and at a
+# clock gate (test_mode at the clock muxes) gives two. A path into a latch
 # is timed with borrowing, which a view's table does not hold, so it is
 # marked instead.
 proc path_figures {command} {
     with_output_to_variable text $command
-    if {[regexp {Endpoint:[^(]*\([^)]*level-sensitive latch} $text]} {
-        return latch
-    }
-    set edges {}
-    set arrival ""
-    set slack ""
-    foreach line [split $text \n] {
-        if {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
-            lappend edges $time
-        } elseif {$arrival eq "" && [regexp {^\s*(-?[\d.]+)\s+data arrival time} $line -> value]} {
-            set arrival $value
-        } elseif {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} {
-            set slack $value
+    set worst {}
+    foreach path [lrange [split [string map [list Startpoint: \x01] $text] \x01] 1 end] {
+        set edges {}
+        set arrival ""
+        set slack ""
+        foreach line [split $path \n] {
+            if {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
+                lappend edges $time
+            } elseif {$arrival eq "" && [regexp {^\s*(-?[\d.]+)\s+data arrival time} $line -> value]} {
+                set arrival $value
+            } elseif {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} {
+                set slack $value
+            }
+        }
+        if {$arrival eq "" || $slack eq "" || [llength $edges] < 1} {
+            error "view_check: a path without edges, arrival or slack in: $command"
+        }
+        set latch [regexp {Endpoint:[^(]*\([^)]*level-sensitive latch} $path]
+        if {![llength $worst] || $slack < [lindex $worst 3]} {
+            set worst [list [lindex $edges 0] [lindex $edges end] $arrival $slack $latch]
         }
     }
-    if {$arrival eq "" || [llength $edges] < 1} {
+    if {![llength $worst]} {
         return {}
     }
-    list [lindex $edges 0] [lindex $edges end] $arrival $slack
+    if {[lindex $worst 4]} {
+        return latch
+    }
+    lrange $worst 0 3
 }
 
 # Earliest and latest port register clock arrival, midway between early and

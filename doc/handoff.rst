@@ -26,8 +26,8 @@ file                       content
                            ``modes.txt`` with the modes and their variables
 ``tse_top.pins``           port, edge, layer and position of every signal pin
                            of the routed top (section 3)
-``view_timing_CORNER.txt`` the top's timing view against the routed top
-                           (section 2.3)
+``view_timing_CORNER.txt`` the level's timing view against the routed
+                           level (section 2.3)
 ========================== ===================================================
 
 ``build/handoff/simulations.txt`` gives the scan and BIST simulations of the
@@ -49,34 +49,47 @@ the port delays at the mean clock arrival of the level's own registers, which
 it measures on the loaded layout, so the files serve the block's own layout
 and not a chip that reads the block's timing view.
 
-2. Timing view of the top
-=========================
+2. Timing views
+===============
 
-2.1 How it is written
----------------------
+2.1 How they are written
+------------------------
 
-The top's abstract and timing views are written as the partition's are. The
-abstract comes from the routed database, and the Liberty is written one
-corner a session from constraints that hold clocks alone
-(``constraints/tse_top.views.sdc``), without drivers, loads or uncertainty,
-which the chip applies. The constraints carry the block's 5% on-chip
-variation (10% on the SRAMs): the writer applies it to the setup and hold
+The abstract and timing views of both levels come from the routed database.
+The Liberty is written one corner a session from constraints that hold
+clocks alone (``constraints/tse_part.views.sdc`` and
+``constraints/tse_top.views.sdc``), without drivers, loads or uncertainty,
+which the level above applies. The constraints carry the block's 5% on-chip
+variation (10% on the SRAMs). The writer applies it to the setup and hold
 arcs, whose clock and data paths inside the block the chip's derate cannot
 reach, and leaves the clock-to-output arcs plain, for the chip to derate.
-The partition's views are written the same way, from
-``constraints/tse_part.views.sdc``. The seven clocks are propagated, the
-test clocks are aligned as in capture, and ``test_mode`` and ``scan_en`` are
-left free.
+The clocks are propagated, the test clocks are aligned as in capture, and
+``test_mode`` and ``scan_en`` are left free. The writer extracts the wires
+itself, with the rules of the level's SPEF files (section 2.3).
 
-The clock pin ``clk`` is given the clock latency of the event and score port
-registers, which every path across the block's south edge starts or ends on.
-The script takes them from ``PORT_CLOCK`` (``clk``) and ``PORT_CLOCK_PORTS``
-(``ev_*`` and ``sc_*``) of the top's configuration. All 578 of them (537 input
-and 41 output registers) are scan flops clocked by ``clk`` through the core
-clock mux, so the latency is the one that the chip must balance against
-(Javari-TSE Integration Notes, section 8). The pins ``ring_clk`` and
-``test_clk0`` to ``test_clk4`` keep the latency that the writer gives, that of
-their earliest and latest sink. The table gives the latency written at the
+Two corrections follow the timing model in the same session.
+
+* The clock pin ``clk`` is given the clock latency of the port registers,
+  which every path across the block's edge starts or ends on. The script
+  takes them from ``PORT_CLOCK`` and ``PORT_CLOCK_PORTS`` of the level's
+  configuration (``ev_*`` and ``sc_*`` at the top). All 578 of the top's
+  (537 input and 41 output registers) are scan flops clocked by ``clk``
+  through the core clock mux, so the latency is the one that the chip must
+  balance against (Javari-TSE Integration Notes, sections 3 and 10). The
+  other clock pins keep the latency that the writer gives, that of their
+  earliest and latest sink.
+* Every setup table is raised by the late delay that the input's own wire,
+  from the pin to its first cell, gains with the slew at the pin. The model
+  counts that wire in its setup arcs as if the pin's edge were sharp, while
+  the routed level's late wire delay grows with the slew (section 2.3). The
+  growth is taken in the writing session from the latest arrival at the
+  wire's first cell, at every slew of the port's own tables, with the
+  derate. Every input of both levels drives one cell. The growth reaches
+  4.36 ps at the top and 0.43 ps at the partition. The early wire delay is
+  the same at every slew, and the delay arcs from an input (``scan_en`` to
+  ``scan_out``) already count the growth, so neither is changed.
+
+The table gives the latency written at the top's ``clk`` pin at the
 sharpest clock edge.
 
 ======== ======================
@@ -90,8 +103,10 @@ fast     253.0 to 258.8
 2.2 Modes and arcs
 ------------------
 
-The view has no modes. It holds the arcs of all of them at once, each against
-the clock pin that it is timed from, as listed below.
+The views have no modes. Each holds the arcs of all of them at once, each
+against the clock pin that it is timed from. The top's arcs are listed
+below. The partition's view holds the same kinds of arcs at its own ports,
+against its three clock pins (``clk``, ``ring_clk`` and ``test_clk``).
 
 ================================ ==================================================
 ports                            arcs
@@ -113,16 +128,15 @@ clock pins                       clock latency, pulse width, and the minimum
                                  ``test_clk3`` and ``test_clk4``
 ================================ ==================================================
 
-The view does not hold the following, and the chip's own constraints must
-supply them.
+The views do not hold the following, and the level above must supply them.
 
-* The mode. The view's arcs carry no conditions, so case analysis on
-  ``test_mode`` or ``scan_en`` at its pins leaves the other pins' arcs in
-  place. A functional run stops the test clocks and a test run stops ``clk``
-  and ``ring_clk``, which leaves the arcs of the running clocks only.
+* The mode. The arcs carry no conditions, so case analysis on ``test_mode``
+  or ``scan_en`` at the pins leaves the other pins' arcs in place. A
+  functional run stops the test clocks and a test run stops ``clk`` and
+  ``ring_clk``, which leaves the arcs of the running clocks only.
 * The exceptions of the block's constraints. The resets, ``scan_in`` in
   functional mode and the crossings between ``clk`` and ``ring_clk`` are
-  bounded there by a maximum delay without hold checks, while the view gives
+  bounded there by a maximum delay without hold checks, while the views give
   the plain setup and hold arcs of the paths.
 * The shift phases. Each arc counts from its own test clock pin, so the arcs
   hold for any test clock waveform, except the 16 arcs from ``scan_en`` to the
@@ -134,59 +148,128 @@ supply them.
   load, uncertainty and clock-to-output derate that the block's constraints
   apply.
 
-2.3 Comparison with the routed top
-----------------------------------
+Because ``test_mode`` is free while the views are written, every clock is
+timed through its clock mux as if the other mode's inputs could still
+switch. Each level has two clock muxes, for the core and the ring clock,
+and each is an OA222 gate, Y = (A1 + A2)(B1 + B2)(C1 + C2), with
+``test_mode`` on B1, its inverse on A1, the core or ring clock on B2 and C2
+and the test clock on A2 and C1. In a mode, one clock reaches two inputs of
+the gate and the others stand still. Free, the timer also takes the arc
+through one of those inputs alone, which only a state of the other mode
+opens, and that arc is the faster. The earliest clock path of every
+register is then too early, which makes the early clock-to-output arcs
+shorter and the setup arcs larger than in the mode where the clock runs.
+The views are therefore pessimistic there, never optimistic, by the amounts
+below, measured on the routed levels (four to seven sample ports each, plain
+delays before the level above applies its derate). Hold and late arcs move
+by 1.0 ps at most, on the pessimistic side as well.
 
-At each corner every arc of the view at 27 ports (every scalar port and the
-lowest and highest bit of every bus, 560 arcs) was timed again on the routed
-top with its SPEF, the view's clocks, and a zero port delay against the arc's
-clock. Each arc was read at two of its table's index points, those nearest
-to clock and input slews of 20 and 80 ps and to loads of 10 and 46 fF beside
-the pin's own capacitance, so that no figure is interpolated. A setup or hold
-figure is taken from the slack of the worst path between the port and the
-clock edge, with the view's derate, and a clock to output figure from the
-path's arrival, with the derate taken off as the view has it.
+======== ========================== ==========================
+corner   top: clk, ring_clk,        partition: clk, ring_clk,
+         test_clk0 (ps)             test_clk (ps)
+======== ========================== ==========================
+slow     12.9, 11.7, 10.3           11.8, 12.5, 11.3
+typical  10.3, 9.5, 8.0             9.5, 9.8, 8.4
+fast     8.3, 7.6, 6.8              7.6, 7.9, 7.2
+======== ========================== ==========================
+
+In ``u_part0`` the earliest ``test_clk`` path to the maintenance busy
+register passes the mux ``_44879_`` from C1 alone in 11.65 ps at the fast
+corner, an arc that needs A1 high, that is ``test_mode`` low. In capture,
+with A2 and C1 switching together, the gate takes 18.04 ps. The view's arc
+to ``maint_busy`` is 6.8 ps shorter than the partition's capture-mode path,
+and the top's sign-off reads hold into the busy flag's synchronizer at
++3.56 ps where flat timing reads +18.40 ps. Of that gap 6.3 ps is this arc
+and 8.5 ps the top's capture clock, which sign-off times on its own
+extraction of the top and flat timing on the level's SPEF (``runs/views.rst``).
+No hold buffer of layout top-aa was added for it. Timed on the top's SPEF
+at the fast corner, no path out of a partition with less than 60 ps of hold
+slack (ten in capture, three in the functional mode and none in shift)
+holds a hold cell.
+
+The clock latency of ``clk`` (section 2.1) is written from the same free
+timing, and the port registers' functional latency is 5.7, 4.7 and 3.8 ps
+later at the slow, typical and fast corners. A view written per mode would
+take each clock pin's arcs and latency from a model written in that clock's
+own mode (``test_mode`` and ``scan_en`` low and the test clocks stopped for
+``clk`` and ``ring_clk``, ``test_mode`` high and ``clk`` and ``ring_clk``
+stopped for the test clocks) and keep the free arcs of ``test_mode`` and
+``scan_en`` themselves. The views are not yet written that way.
+
+2.3 Comparison with the routed levels
+-------------------------------------
+
+``make handoff-views`` compares each level's views with its routed layout.
+At each corner every arc at 27 ports of the view (every scalar port and the
+lowest and highest bit of every bus, 560 arcs at the top and 480 at the
+partition) is timed again on the routed level with its SPEF, the view's
+constraints and a zero port delay against the arc's clock. Each arc is read
+at two of its table's index points, those nearest to clock and input slews
+of 20 and 80 ps and to loads of 10 and 46 fF beside the pin's own
+capacitance, so that no figure is interpolated. A setup or hold figure is
+taken from the slack of the worst path between the port and the clock
+edge, with the views' derate, and a clock to output figure from the path's
+arrival, with the derate taken off as the views have it. A port checked at
+a register and at a clock mux's gating check (``test_mode``) has a path in
+each group, and the worst of them is taken. Both sides are timed without
+modes, so the comparison does not see the pessimism of section 2.2.
 
 A figure agrees when it lies within 1% or 0.5 ps of the routed one. That is
 the margin that sign-off allows between a Liberty view and the same view
 rebuilt (``rebuilt_percent``). Sign-off does not judge a block's Liberty
-against its layout, and no other margin has been set for the partition's
-views. The table gives the result of ``make handoff`` in the release run on
-layouts part-l7-n and top-aa (``runs/release-1.1.rst``).
+against its layout. The table gives the figures of the release views (the
+top's from the release run, ``runs/release-1.1.rst``) and of the views
+written with the correction of section 2.1, both on layouts part-l7-n and
+top-aa (``runs/views.rst``). The arcs into the lockup latches (section 2.2)
+are not compared. The last two columns give the largest difference on the
+optimistic and on the pessimistic side.
 
-======== ====== ====== ======= ========= ===================
-corner   arcs   agree  outside latch     largest difference
-======== ====== ====== ======= ========= ===================
-slow     560    520    24      16        4.02 ps
-typical  560    491    53      16        4.04 ps
-fast     560    459    85      16        4.06 ps
-======== ====== ====== ======= ========= ===================
+======== ========= ======== ====== ======= ===== ========== ===========
+level    views     corner   arcs   outside latch optimistic pessimistic
+======== ========= ======== ====== ======= ===== ========== ===========
+tse_top  release   slow     560    24      16    4.02 ps    1.40 ps
+tse_top  release   typical  560    53      16    4.04 ps    1.08 ps
+tse_top  release   fast     560    85      16    4.06 ps    1.03 ps
+tse_top  corrected slow     560    0       16    0.27 ps    1.40 ps
+tse_top  corrected typical  560    0       16    0.25 ps    1.08 ps
+tse_top  corrected fast     560    0       16    0.38 ps    1.03 ps
+tse_part release   slow     480    0       0     0.39 ps    1.05 ps
+tse_part release   typical  480    0       0     0.41 ps    0.42 ps
+tse_part release   fast     480    0       0     0.43 ps    0.56 ps
+tse_part corrected slow     480    0       0     0.37 ps    1.05 ps
+tse_part corrected typical  480    0       0     0.31 ps    0.42 ps
+tse_part corrected fast     480    0       0     0.33 ps    0.56 ps
+======== ========= ======== ====== ======= ===== ========== ===========
 
-Every hold, clock to output and clock latency figure agrees. The figures
-outside the margin are setup figures at eleven ports (``ev_instrument[0]``,
+The release views of the top fell short at eleven ports (``ev_instrument[0]``,
 ``ev_instrument[7]``, ``ev_tag[0]``, ``ev_tag[15]``, ``ev_valid``,
 ``ring_in_data[0]``, ``ring_in_data[7]``, ``ring_in_valid``, ``rst_n``,
-``scan_in[35]`` and ``test_mode``), and in each the view asks less than the
-routed top, so the view is optimistic there. On layout top-y, with views
-written without the derate, the same comparison found 7, 12 and 29 such
-figures at five ports, up to 3.75 ps, and on the earlier layouts part-l7-l
-and top-n 78, up to 2.63 ps, at other ports. Two causes were seen on top-n.
+``scan_in[35]`` and ``test_mode``), all in setup figures. On ``ev_tag[0]``
+at the slow corner the shortfall was 0.13, 1.93, 4.02 and 4.11 ps at input
+slews of 5, 20, 80 and 160 ps, the same at every clock slew, and 4.02 to
+4.06 ps at 80 ps at the three corners. The derated late arrival at the
+input's first cell is 9.30, 9.43, 11.23, 13.32 and 13.41 ps at slews of 0,
+5, 20, 80 and 160 ps, so the shortfall is its growth over the sharp edge,
+to 0.01 ps. Hold agreed, because the early arrival stays 8.18 ps at every
+slew. Other causes were ruled out. The writer's own extraction, which the
+layout tool hands to the timer without its list of couplings, and the SPEF
+give the same path delays on ``ev_tag[0]``, to 0.001 ps. Written and timed
+without any derate, the shortfall is the same growth without the 5%, so the
+derate of the input wires is not lost. A path launched at a port has no
+clock reconvergence credit, and every figure is read at a table point. The
+partition's release views fell short in the same way by at most 0.43 ps,
+in setup figures of ``scan_en``, within the margin.
 
-* Inputs with a long net from the pin to the first buffer. At a sharp input
-  edge the view and the routed top agree exactly (``ring_in_data[7]`` at the
-  slow corner of top-n: -245.14 ps in both), and the view falls short by
-  1.8 ps at a 20 ps input slew and 2.6 ps at 80 ps. The writer therefore
-  undercounts how the input slew slows the pin's net. The difference is the
-  same at all three corners, which points to the net and not to the cells.
-* A shortfall of 0.6 to 1.0 ps that is the same at every slew and clock of a
-  port. It lies within 1% of most figures and exceeds the margin only where
-  the figure itself is small.
+With the comparison as the release had it, the partition's views showed 12
+hold figures of ``test_mode`` outside the margin at each corner, pessimistic
+by up to 175.9 ps. The check took the slack of the register path, which
+reports last, and not that of the clock mux's gating check, which the view
+gives.
 
-Because of these figures ``make handoff`` ends with a failure once every file
-and the manifest are written. Until the view is written without them, the
-chip should allow 4.1 ps more setup at the block's inputs than the view
-gives. The arcs into the lockup latches (section 2.2) are listed as
-``latch`` and were not compared.
+The remaining differences lie within the margin. The largest pessimistic
+ones are the clock-to-output figures of ``scan_out`` and ``ring_out_*``,
+1.0 to 1.4 ps on figures of 560 to 1,130 ps. The largest optimistic ones are
+the paths from ``scan_en`` to ``scan_out``, 0.2 to 0.4 ps at both slews.
 
 3. Pin order
 ============
@@ -232,14 +315,19 @@ partition's.
 ``make signoff``, and builds what is missing through the levels' own targets.
 ``HANDOFF_BUILD`` names another folder holding ``tse_part`` and ``tse_top``,
 ``HANDOFF_DIR`` the output folder, and ``HANDOFF_THREADS`` the threads of the
-layout and simulation runs (4 by default). ``make handoff-demo`` shows each
-check of the hand-off fail on a bad input: two south-edge pins swapped in a
-copy of the pin file, the partition's own GDS taken for the top's, and the
-fast view compared with the routed top at the slow corner.
+layout and simulation runs (4 by default). ``make handoff-views`` compares
+both levels' views, and ``HANDOFF_LEVELS=tse_part`` or ``tse_top`` limits it
+to one. ``make handoff-demo`` shows each check of the hand-off fail on a bad
+input: two south-edge pins swapped in a copy of the pin file, the
+partition's own GDS taken for the top's, and the top's fast view compared
+with the routed top at the slow corner.
 
 On copies of the signed-off layouts with two threads, ``make handoff`` took
-349 s. The top's abstract took 1 s and its three timing views 14 to 17 s
-each. The three comparison sessions took 41 to 51 s each. The scan shift
+349 s, with the top's view compared alone. The top's abstract took 1 s and
+its three timing views 14 to 17 s each. With four threads, the views
+written with the correction of section 2.1 took 20 to 22 s a corner for the
+partition and 13 to 14 s for the top, and ``make handoff-views`` took 334 s,
+six comparison sessions of 49 to 58 s each. The scan shift
 check took 108 s (40 s for the partition, 8 s for the top, and 58 s for the
 top's shift activity run, which the check adds), and the BIST check 38 s
 (15 s for the partition and 20 s for the top).

@@ -90,7 +90,10 @@ to the mean arrival at the top's registers, in the layout's own timing of
 after that mean at the slow corner and 10.8 to 4.9 ps before it at the fast
 corner, where sign-off measured at most 16.8 ps from the mean against the
 33.3 ps that it allows. The timing model carries each clock pin's insertion
-delay.
+delay. For clk that is the port registers' latency timed without modes,
+which is 5.7, 4.7 and 3.8 ps earlier at the slow, typical and fast corners
+than their latency in functional mode (section 10), and the chip's tree
+should be balanced against the functional figure.
 
 4. Resets
 =========
@@ -346,6 +349,22 @@ into account.
   corner, and setup about 20 ps better at the slow one, than flat timing
   across the levels did (``runs/top-z.rst``). A chip that derates the
   block's instance must not apply a check derate to it again.
+* The views have no modes (Javari-TSE Hand-off, section 2.2), so every
+  clock is timed through its clock mux as if the other mode's inputs could
+  still switch. The early clock-to-output arcs and the setup arcs of the
+  top's view are pessimistic by up to 12.9, 10.3 and 8.3 ps at the slow,
+  typical and fast corners, before the chip's derate, and its hold and late
+  arcs by at most 1.0 ps. None is optimistic, so the chip may time with the
+  views as they are. A hold miss on a path out of the block, or a setup
+  miss on a path into it, that lies within these amounts can be this
+  pessimism alone. Before the chip buffers or rebuilds such a path, it
+  should time the path flat in its own mode, from the netlists and SPEF
+  files of both levels in the hand-off (``read_spef -path`` for each
+  partition instance), with the mode's case analysis at the block's pins.
+  Inside the block, the partition's view takes 6.3 ps from the top's
+  capture hold into the busy flag's synchronizer, which sign-off reads at
+  +3.56 ps, and costs no hold buffer. The figures come from layouts
+  part-l7-n and top-aa.
 * The SRAMs have typical-only timing views. The constraints give them twice
   the cells' 5% derate, and every SRAM arc in the slow and fast models comes
   from the typical view.

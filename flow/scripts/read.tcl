@@ -136,8 +136,15 @@ proc flow_even_clock_trees {} {
 proc flow_routed_repair {hold_margin rules} {
 }
 
+# Options of the extraction beside its rules, the same for the layout's
+# timing, its views and its SPEF files. OpenROAD's own defaults are
+# sign-off's.
+proc flow_extract_options {} {
+    return {}
+}
+
 proc flow_extract {rules} {
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -ext_model_file $rules {*}[flow_extract_options]
 }
 
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

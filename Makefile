@@ -173,12 +173,13 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_tree.odb flow/scripts/cts_repair.tc
 
 route: $(RESULTS_DIR)/final.odb
 
-$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_reports.tcl $(MODE_SDC_FILES)
+$(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_reports.tcl \
+                              flow/scripts/test_clocks.tcl $(MODE_SDC_FILES)
 	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/route.tcl > $(RESULTS_DIR)/logs/5_route.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/5_route.log; false)
 
 # The last slew and capacitance repairs, on the routed and filled database
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl $(MODE_SDC_FILES)
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl flow/scripts/test_clocks.tcl $(MODE_SDC_FILES)
 	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/eco.tcl > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
 	cat $(RESULTS_DIR)/reports/final_wns.txt

@@ -210,6 +210,91 @@ if {[llength $port_roots]} {
     clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
         -clk_nets [lmap root $port_roots {get_full_name [get_nets -of_objects [get_pins $root/Y]]}]
 }
+
+# ----------------------------------------------------------------------------
+#  Partition test clock pins
+# ----------------------------------------------------------------------------
+# The test clock ports sit on the west edge. A partition's pin hung on a
+# leaf of its clock's tree comes as late as the tree's deepest branch:
+# u_part3's, 455 um from its port, reached the pin 59 ps after its aim at
+# the slow corner on layout top-aa, behind two buffers that drove nothing
+# but the pin (runs/top-ab.rst). The tree builder still sees the pin while it
+# builds the trees, because it balances the lockup latches of test_clk3 and
+# test_clk4 against the partition's own clock latency. Once the trees are
+# built, each pin is moved onto a repeater line of its own from the port,
+# in segments of at most 90 um, with SLVT buffers so that the line reaches
+# the pin ahead of its aim at the slow corner. Delay cells below then make
+# up the rest. The branch that fed the pin alone is taken out.
+proc clock_root_net {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "cts: net [$net getName] has neither a port nor a driver"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+proc remove_unloaded_branch {net} {
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver [$net getFirstOutput]
+        if {[llength $loads] || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set inst [$driver getInst]
+        set feed [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $feed
+    }
+    return $removed
+}
+
+set repeater_span 90.0
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set repeaters {}
+set blocks [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm test_clk] eq "NULL"} continue
+    set inst
+}]
+foreach inst $blocks {
+    set clock_pin [$inst findITerm test_clk]
+    set leaf [$clock_pin getNet]
+    set root [clock_root_net $leaf]
+    $clock_pin disconnect
+    set removed [remove_unloaded_branch $leaf]
+    $clock_pin connect $root
+
+    set port_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+    set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
+    set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
+    lassign [pin_location $clock_pin] pin_x pin_y
+    set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+    set segments [expr {max(1, int(ceil($length / $repeater_span)))}]
+    set feed $root
+    for {set index 0} {$index < $segments} {incr index} {
+        set fraction [expr {double($index) / $segments}]
+        set x [expr {$port_x + 1.0 + $fraction * ($pin_x - $port_x - 1.0)}]
+        set y [expr {$port_y + $fraction * ($pin_y - 2.0 - $port_y)}]
+        set repeater [odb::dbInst_create $block $repeater_master test_clock_repeater_[$inst getName]_$index]
+        $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $feed
+        set feed [odb::dbNet_create $block test_clock_repeater_net_[$inst getName]_$index]
+        $feed setSigType CLOCK
+        [$repeater findITerm Y] connect $feed
+        lappend repeaters $repeater
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    puts [format "cts: %s test clock pin on %d repeaters over %.0f um from its port, %d tree buffers removed" \
+              [$inst getName] $segments $length $removed]
+}
+foreach repeater $repeaters {
+    set_dont_touch [get_cells [$repeater getName]]
+}
 global_connect
 
 # The port budgets follow the built tree, so the constraints are read again.
@@ -268,11 +353,10 @@ foreach root $port_roots {
 #  Partition test clocks
 # ----------------------------------------------------------------------------
 # In capture the top's registers and the partitions take aligned pulses of
-# test_clk0 and of their own test clocks, whose short trees would reach a
-# partition some hundreds of picoseconds before the top's registers. Delay
-# cells go in ahead of each partition's test clock pin until it is clocked
-# as its core clock pin is, with the top's own difference between its test
-# and core clocks added.
+# test_clk0 and of their own test clocks, whose repeater lines would reach a
+# partition well before the top's registers. Delay cells go in ahead of each
+# partition's test clock pin until it is clocked as its core clock pin is,
+# with the top's own difference between its test and core clocks added.
 set test_delay_cells {}
 set partitions [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm test_clk] eq "NULL"} continue
@@ -286,6 +370,42 @@ proc test_clock_gap {part test_pin test_clock top_shift} {
     estimate_parasitics -placement
     set target [expr {[pin_arrival $part/clk $::env(PORT_CLOCK) slow] + $top_shift}]
     expr {$target - [pin_arrival $test_pin $test_clock slow]}
+}
+
+# The line to u_part3 is the longest, and reached its pin 4 ps after its aim
+# on the placement estimate of layout top-ab, with no delay cell that the
+# routed ECO could cut. Routing then put each line 17 to 25 ps later than
+# estimated, and the ECO leads the aim by 12 ps. The top's test clock is
+# therefore delayed at its port, ahead of its tree, its lockup latches and
+# the clock mux, until every line reaches its pin 37 ps ahead of its aim on
+# the estimate. That moves every aim by the same delay and leaves each
+# partition delay cells to cut.
+set line_lead 37.0
+set top_delay_cells {}
+if {[llength $partitions]} {
+    set test_root [[$block findBTerm $::env(TEST_CLOCK)] getNet]
+    set port_box [[lindex [[$block findBTerm $::env(TEST_CLOCK)] getBPins] 0] getBBox]
+    set port_location [list [expr {double([$port_box xMax]) / $dbu + 2.0}] [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]]
+    while {1} {
+        set gaps [lmap part $partitions {
+            test_clock_gap $part $part/test_clk [get_name [lindex [get_property [get_pins $part/test_clk] clocks] 0]] $top_shift
+        }]
+        set earliest_gap [tcl::mathfunc::min {*}$gaps]
+        if {$earliest_gap >= $line_lead || [llength $top_delay_cells] >= 8} break
+        lappend top_delay_cells [insert_buffer \
+            -buffer_cell BUFx2_ASAP7_75t_L \
+            -net $test_root \
+            -buffer_name top_test_clock_delay \
+            -net_name top_test_clock_delay_net \
+            -location $port_location]
+        estimate_parasitics -placement
+        set top_shift [expr {[mean_clock_arrival $::env(TEST_CLOCK) slow] - [mean_clock_arrival $::env(PORT_CLOCK) slow]}]
+    }
+    puts [format "cts: %d delay cells at the %s port, every partition line %.1f ps or more ahead of its aim" \
+              [llength $top_delay_cells] $::env(TEST_CLOCK) $earliest_gap]
+    foreach cell $top_delay_cells {
+        set_dont_touch $cell
+    }
 }
 
 # Takes an inserted delay cell out again: its loads go back to its input net.

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/read.tcl
 source $::env(SCRIPTS_DIR)/clock_reports.tcl
+source $::env(SCRIPTS_DIR)/test_clocks.tcl
 
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
@@ -48,6 +49,33 @@ detailed_route \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
+
+# ----------------------------------------------------------------------------
+#  Partition test clocks
+# ----------------------------------------------------------------------------
+# The chains are cut on the extracted wires before the routed repair, which
+# would otherwise pad the partitions' inputs against test clocks that came
+# out late (runs/top-ab.rst).
+set block [ord::get_db_block]
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+if {[llength $blocks]} {
+    flow_extract $platform/rcx_patterns.rules
+    global_route -start_incremental
+    set touched [lead_test_clocks]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/lead_congestion.rpt
+    if {[llength $touched]} {
+        detailed_route \
+            -output_drc $reports/lead_drc.rpt \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -verbose 1
+    }
+}
 
 # Repair on extracted wires, which routes and extracts again after each
 # round and takes back rounds that lose

@@ -61,3 +61,10 @@ signoff-slack-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04
 signoff-record-top-aa,signoff,0.00,,3.56,,,3351.1,32b4d04
 signoff-part-f,signoff,18.72,,9.05,,0,8462.2,32b4d04
 signoff-top-e,signoff,0.00,,3.56,,0,3351.1,c4e7e03
+top-ab,route,0.00,0,9.20,0,0,3057.9,2737a09+
+top-ab-i60,route,0.00,0,9.15,0,0,3219.3,8b7dbd7+
+top-ab-i80,route,0.00,0,8.80,0,0,3098.5,8b7dbd7+
+top-ac,route,0.00,0,9.19,0,0,3379.4,8b7dbd7+
+top-ad,route,0.00,0,9.19,0,0,3359.3,8b7dbd7+
+part-l7-o,route,13.97,0,8.98,0,0,8464.4,a74664e
+top-ae,route,0.00,0,9.12,0,0,3053.0,a74664e

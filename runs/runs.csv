@@ -68,3 +68,5 @@ top-ac,route,0.00,0,9.19,0,0,3379.4,8b7dbd7+
 top-ad,route,0.00,0,9.19,0,0,3359.3,8b7dbd7+
 part-l7-o,route,13.97,0,8.98,0,0,8464.4,a74664e
 top-ae,route,0.00,0,9.12,0,0,3053.0,a74664e
+signoff-part-g,signoff,19.44,,11.01,,0,8464.4,a74664e
+signoff-record-top-ae,signoff,0.00,,5.86,,,3053.0,a74664e

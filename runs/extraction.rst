@@ -12,7 +12,7 @@ each mode and corner in a session of its own. On the trial layout
 ``top-z3`` sign-off read the hold path ``u_broadcast.features_in[257]`` to
 ``u_broadcast.features_held[257]`` 9.4 ps below the layout's figure, and the
 top's ECO stage keeps ``ECO_HOLD_MARGIN`` = 9 ps for that reason
-(``runs/top-z.rst``, section 3). This record finds the causes on the
+(run record "Runs top-z to top-aa: the partitions' test clocks and derated views", section 3). This record finds the causes on the
 release layouts ``top-aa`` and ``part-l7-n``, against their sign-off runs
 ``signoff-top-e`` and ``signoff-part-f``. All figures are at the fast
 corner unless named otherwise. Each path was timed in one program with one

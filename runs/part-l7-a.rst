@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run part-l7-a: partition at seven lanes
-=====================================
+=======================================
 
 1. Run
 ======
@@ -22,7 +22,7 @@ extracted wires at the end.
 stage           setup (ps) TNS (ps)   hold (ps)  overflow     DRC       area (um2) time
 =============== ========== ========== ========== ============ ========= ========== ======
 floorplan                                                               12,667     7 s
-placement       +24.9      0                     (estimate ok)          12,983     16 s
+placement       +24.9      0                     estimate ok            12,983     16 s
 clock tree      +2.4       0          +6.0                              13,583     67 s
 route           +13.5      0          +11.1      2 tracks     0         13,670     94 s
 =============== ========== ========== ========== ============ ========= ========== ======

@@ -16,7 +16,7 @@ trial runs of the same names (MD5 7170912c... and b85b026a...).
 An earlier clean-checkout run of commit 4706f87 built ``part-l7-n`` and
 ``top-x``. Its partition sign-off ended SIGNOFF PASS (29 checks), and its
 top sign-off failed the electrical check on the static ``test_mode`` tree
-and the crossing check on one lockup latch (``runs/top-x.rst``, section 6).
+and the crossing check on one lockup latch (run record "Runs part-l7-m to top-y: port hold, global-route overflow and IR", section 6).
 It was stopped there, the causes were mended in commit 2915ff6, and this
 run started again from an empty build folder.
 

@@ -14,7 +14,7 @@ DEFs equal, byte for byte, those of the trial runs of the same names (MD5
 trial's.
 
 The top's main figures had moved beyond the 2% that the sign-off's record
-check allows (cell area 3,097.97 to 3,351.11 um2; ``runs/top-z.rst``), so
+check allows (cell area 3,097.97 to 3,351.11 um2; run record "Runs top-z to top-aa: the partitions' test clocks and derated views"), so
 the run was stopped once the partition's sign-off had ended, before the
 top's began. On the same build, ``signoff run signoff/tse_top.toml --only
 placement,routing,power,constrained,exceptions,size,slack --record`` wrote
@@ -52,7 +52,7 @@ other runs beside them; the top's DRC and mutant checks took most of it.
 The top's setup slack of 0 ps in shift and capture is at the lockup
 latches' D pins, where the latches borrow time. Its worst hold, +3.6 ps, is
 in capture mode at the fast corner, from ``u_part0``'s maintenance busy flag
-into its synchronizer's first stage (``runs/top-z.rst``, section 4).
+into its synchronizer's first stage (run record "Runs top-z to top-aa: the partitions' test clocks and derated views", section 4).
 
 3. Project checks
 =================

@@ -19,7 +19,7 @@ the equivalence check until the configuration held them at 0 as inserted
 scan, the crossing entry named lockup latches that now share their
 partition's clock, a shift setup miss of 107 ps at the ``u_part3`` crossing
 (``top-i``), and two pins over the slew limit (``top-k``), which led to the
-ECO stage (``runs/top-n.rst``).
+ECO stage (run record "Runs part-l7-k to top-n: power grids, scan order and the ECO stage").
 
 2. Results
 ==========

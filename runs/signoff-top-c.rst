@@ -17,7 +17,7 @@ The first, ``signoff-top-a``, passed on ``top-l``, whose hold buffers were
 7.41% of the top's cell area. The second, ``signoff-top-b`` on ``top-m``,
 missed hold at FF by 2.8 ps after the ECO stage had removed 998 spare hold
 buffers, and was stopped before its deck and mutants had finished
-(``runs/top-n.rst``).
+(run record "Runs part-l7-k to top-n: power grids, scan order and the ECO stage").
 
 2. Results
 ==========

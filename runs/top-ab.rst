@@ -7,7 +7,7 @@ aim 58.7 ps late at the slow corner, with no delay cell that the routed ECO
 could cut, and the top's hold repair padded the capture paths into
 ``u_part3`` instead. The aim is the pin's core clock arrival with the top's
 own difference between its test and core clocks added, less a lead of
-12 ps (``runs/top-z.rst``). These runs give each partition's pin a path
+12 ps (run record "Runs top-z to top-aa: the partitions' test clocks and derated views"). These runs give each partition's pin a path
 that can reach its aim. Figures of the layout's own timing are the flow's
 reports at the slow corner; ``top-ab`` and the line experiments reuse the
 placement of ``top-aa``, and ``top-ac`` to ``top-ae`` are built from
@@ -83,7 +83,7 @@ moved the top's test clock by 50 ps::
    cts: 1 delay cells at the test_clk0 port, every partition line 50.4 ps or more ahead of its aim
    cts: u_part3 test clock +5.8 ps from its aim after 3 delay cells
 
-Routed, with the couplings at the wires' far ends (``runs/extraction.rst``),
+Routed, with the couplings at the wires' far ends (run record "Extraction of the routed top against sign-off's"),
 the lines came out 33 to 40 ps later than estimated. The routed repair
 then padded the partitions' inputs against test clocks that the ECO stage
 trimmed only afterwards: 270, 270, 31, 30 and 30 hold buffers in its
@@ -100,8 +100,8 @@ at its aim::
 ==========
 
 ``top-ae`` is the same flow on the partition layout ``part-l7-o``, whose
-views changed with the view writer and the extraction (``runs/views.rst``,
-``runs/extraction.rst``). Its test clock pins, from
+views changed with the view writer and the extraction (run record "Run views: the timing views of both levels against the routed levels",
+run record "Extraction of the routed top against sign-off's"). Its test clock pins, from
 ``final_test_clocks.txt``::
 
    u_part0  test_clk1  arrival  219.7 ps  +12.1 ps from its aim (12 ps ahead of the core clock alignment) at the slow corner
@@ -135,4 +135,4 @@ margin.
 ===================
 
 The experiments' sign-off timing was not run; the sign-off figures of the
-chosen flow are those of the release run (``runs/release-1.2.rst``).
+chosen flow are those of the release run (run record "Run release-1.2: one clean-checkout sign-off of both levels").

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run top-c: test clock wires and routed slack
-===========================================
+============================================
 
 1. Failures
 ===========

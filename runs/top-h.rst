@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 Runs top-h and top-i: port register tree and test clock balance
-=============================================================
+===============================================================
 
 1. Causes
 =========

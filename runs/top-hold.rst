@@ -1,6 +1,6 @@
-=============================
+==================================
 Runs top-d and top-e: hold buffers
-=============================
+==================================
 
 1. Failure
 ==========

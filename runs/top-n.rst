@@ -68,8 +68,8 @@ Layouts ``part-l7-k`` and ``top-k`` ran on a working tree between commits
 6329e2d and d320bdc, whose halo-edge rule counted a regular M5 pair that
 stood half inside a halo (section 5). Layouts ``part-l7-l`` and ``top-l``
 come from commit 1c10f6c. The table gives the flow's own figures; the
-sign-off results are in ``runs/signoff-part-d.rst`` and
-``runs/signoff-top-a.rst``.
+sign-off results are in run record "Sign-off run signoff-part-d: partition" and
+run record "Sign-off run signoff-top-a: top".
 
 ================================ ========== ========== ========== ========== ========== ==========
 figure                           part-l7-j  part-l7-k  part-l7-l  top-j      top-k      top-l

@@ -1,6 +1,6 @@
-==================================
+====================================
 Runs top-a to top-c: SRAM clock pins
-==================================
+====================================
 
 1. Cause
 ========

@@ -2,7 +2,7 @@
 Runs top-z to top-aa: the partitions' test clocks and derated views
 =====================================================================
 
-The release run of commit 2915ff6 (``runs/release-1.0.rst``) passed the
+The release run of commit 2915ff6 (run record "Run release-1.0: one clean-checkout sign-off of both levels") passed the
 sign-off of both levels, but flat timing across the levels missed capture
 hold at the fast corner by 0.75 ps, from the top's weight lookup into
 ``u_part3``. These runs find the causes and mend them. Each trial reuses the

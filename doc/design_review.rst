@@ -18,8 +18,8 @@ the requirements added the cases S1 to S3.
 
 The "covered by" column names the testbench run, script or flow run that
 shows each fix, with its result on the layouts that passed sign-off:
-``part-l7-n`` for the partition and ``top-aa`` for the top, judged in the
-sign-off runs ``signoff-part-f`` and ``signoff-top-e``. A testbench run
+``part-l7-o`` for the partition and ``top-ae`` for the top of release 1.2,
+judged in the sign-off runs ``signoff-part-h`` and ``signoff-top-f``. A testbench run
 named there passes in the bench check of those runs on the RTL and in their
 gate-level check on the synthesized and final netlists. No finding is open.
 
@@ -46,9 +46,9 @@ The table gives each finding with its failing case, severity, fix and cover.
        word and a read returns the old word. They are named as the macros'
        models at both levels and used in every simulation.
      - Testbench run ``test=bist`` (BIST at both levels, reload, scores
-       checked), which passes in sign-off runs ``signoff-part-f`` and
-       ``signoff-top-e``, and the BIST simulation on the routed netlists of
-       ``part-l7-n`` and ``top-aa`` (``make bist-netlist``), which passes at
+       checked), which passes in sign-off runs ``signoff-part-h`` and
+       ``signoff-top-f``, and the BIST simulation on the routed netlists of
+       ``part-l7-o`` and ``top-ae`` (``make bist-netlist``), which passes at
        both levels.
    * - R2
      - One register stage per ring node cannot return read data, because the
@@ -60,7 +60,7 @@ The table gives each finding with its failing case, severity, fix and cover.
        counted.
      - Testbench run ``test=model`` (read-back of every memory type,
        consecutive words, a frame sent while another is held), which passes
-       in sign-off runs ``signoff-part-f`` and ``signoff-top-e``.
+       in sign-off runs ``signoff-part-h`` and ``signoff-top-f``.
    * - R3
      - Scoring enabled while BIST or a model write is still open lets events
        walk memories that are being written.
@@ -69,7 +69,7 @@ The table gives each finding with its failing case, severity, fix and cover.
        scoring while any controller is busy.
      - Testbench runs ``test=switch`` and ``test=bist`` (enable during BIST
        and directly after the last write, refusal and scores checked), which
-       pass in sign-off run ``signoff-top-e``.
+       pass in sign-off run ``signoff-top-f``.
    * - R4
      - A reset of one side changes handshake signals that the other side is
        still sampling, so a read returns cleared data with a good status or
@@ -81,7 +81,7 @@ The table gives each finding with its failing case, severity, fix and cover.
      - Testbench runs ``test=reset_core``, ``test=reset_ring`` and
        ``test=reset_both`` (each reset alone in a read and in a write, both
        together, an access in the first cycle after each), which pass in
-       sign-off run ``signoff-top-e``, ``test=reset_both`` also from a random
+       sign-off run ``signoff-top-f``, ``test=reset_both`` also from a random
        start state.
    * - R5
      - No safe point exists to switch from shift to capture, because the
@@ -91,10 +91,10 @@ The table gives each finding with its failing case, severity, fix and cover.
        capture. ``scan_en`` changes only in a dead cycle, and the capture
        constraints leave it free so that its paths are timed.
      - Capture-mode timing of ``scan_en`` in sign-off run
-       ``signoff-top-e`` (met at SS, TT and FF, with 0 ps at the lockup
+       ``signoff-top-f`` (met at SS, TT and FF, with 0 ps at the lockup
        latches' D pins, where the latches borrow time), and the scan shift
-       and capture simulation on the routed netlists of ``part-l7-n`` and
-       ``top-aa`` with the dead cycles (``make scan-shift``), which passes on
+       and capture simulation on the routed netlists of ``part-l7-o`` and
+       ``top-ae`` with the dead cycles (``make scan-shift``), which passes on
        the nine partition chains and the 36 top chains.
    * - R6
      - A partition-to-top lockup latch that is transparent while its clock is
@@ -103,8 +103,8 @@ The table gives each finding with its failing case, severity, fix and cover.
      - The latch into u_part0 and u_part1 is transparent while test_clk0 is
        low, and the latch out of u_part2 and u_part3 while the launching clock
        is high.
-     - Scan shift simulation on the routed netlists of ``part-l7-n`` and
-       ``top-aa``, which checks every chain's length in shift cycles against
+     - Scan shift simulation on the routed netlists of ``part-l7-o`` and
+       ``top-ae``, which checks every chain's length in shift cycles against
        its flop count (``make scan-shift``: 36 chains of 1,419 to 1,421
        flops at the top, each with one lockup latch, all passing).
    * - R7
@@ -113,7 +113,7 @@ The table gives each finding with its failing case, severity, fix and cover.
      - A missing feature contributes zero to the residual.
      - Reference model tests and testbench run ``test=workload``, which has
        missing features in every position and passes in sign-off runs
-       ``signoff-part-f`` and ``signoff-top-e``.
+       ``signoff-part-h`` and ``signoff-top-f``.
    * - R8
      - The partition's south region cannot hold its logic with one macro
        column a side, and three 512-bit buses cross one cut.
@@ -122,21 +122,22 @@ The table gives each finding with its failing case, severity, fix and cover.
        that each feature bus stays in its band, outline sized from synthesis
        at 62% utilization.
      - Floorplan and routing of the partition at seven lanes (layout
-       ``part-l7-n``, outline sized for 62.0% utilization, no router
-       violation, sign-off run ``signoff-part-f`` PASS), its layout picture,
-       and the floorplan check script, which passes on ``part-l7-n`` with
-       63.9% after placement (62% allowed within 2 points).
+       ``part-l7-o``, outline sized for 62.0% utilization, 62.1% at the
+       floorplan, no router violation, sign-off run ``signoff-part-h``
+       PASS), its layout picture, and the floorplan check script, which
+       passes on the same placement with 63.9% in the clean-checkout run of
+       ``make check`` at commit 3806cde (62% allowed within 2 points).
    * - R9
      - A level's second cycle closes only in SLVT, whose select cones alone
        would take 16 to 25% of the cells.
      - Serious
      - The index decode and two 16:1 selects move into the first cycle. The
        second cycle keeps the 2:1 select, the compare and the address.
-     - Routed timing at SS of both levels in sign-off (setup +18.7 ps in
-       ``signoff-part-f``, +36.4 ps in func at the top in
-       ``signoff-top-e``), and the SLVT share check on ``part-l7-n`` and
-       ``top-aa`` (``make slvt-share``: 11.7% of the cells in the partition,
-       23.6% at the top, limit 28%).
+     - Routed timing at SS of both levels in sign-off (setup +19.4 ps in
+       ``signoff-part-h``, +10.3 ps in func at the top in
+       ``signoff-top-f``), and the SLVT share check on ``part-l7-o`` and
+       ``top-ae`` (``make slvt-share``: 11.7% of the cells in the partition,
+       26.6% at the top, limit 28%).
    * - R10
      - The top's IR share fails with one source point per bump.
      - Serious
@@ -144,17 +145,20 @@ The table gives each finding with its failing case, severity, fix and cover.
        flops sit behind clock gates, and the limit is split as 2.0% for the
        top and 0.4% for each partition.
      - Sign-off power and IR at both levels at the workload's power, met in
-       ``signoff-part-f`` and ``signoff-top-e``, and the IR budget of
-       ``make targets`` on ``part-l7-n`` and ``top-aa``, which sums both
+       ``signoff-part-h`` and ``signoff-top-f``, and the IR budget of
+       ``make targets`` on ``part-l7-o`` and ``top-ae``, which sums both
        levels at 1.25 times the peak and the shift power from simulated
-       activity: 2.61% (VDD) and 1.66% (VSS) at the peak, 0.76% and 0.46% in shift, against 3%. The figures are estimates, because they rest on
-       the specification's SRAM power and the SRAMs' typical-only views.
+       activity: 2.61% (VDD) and 1.66% (VSS) at the simulated peak, which
+       the target is judged on, 2.86% and 1.92% from sign-off's drops
+       scaled to the peak power, and 0.76% and 0.46% in shift, against 3%.
+       The figures are estimates, because they rest on the specification's
+       SRAM power and the SRAMs' typical-only views.
    * - R11
      - A partition chain of 1,500 flops plus a top segment of 99 gives 1,599
        against the limit of 1,600.
      - Minor
      - Chains are added when a partition chain would exceed 1,450 flops.
-     - Scan stitching of ``part-l7-n`` and ``top-aa``: nine partition chains
+     - Scan stitching of ``part-l7-o`` and ``top-ae``: nine partition chains
        of 1,322 to 1,323 flops (eight had given 1,489 in run ``part-l7-a``),
        and top chains of 1,419 to 1,421 flops, each shifting its length in
        the scan shift simulation (``make scan-shift``). The floorplan check
@@ -172,7 +176,7 @@ The table gives each finding with its failing case, severity, fix and cover.
        no new request until the old one is withdrawn.
      - Testbench run ``test=reset_both`` (core reset ending 1 ns before a
        ring reset starts, during an open write), which passes in sign-off run
-       ``signoff-top-e``, also from a random start state.
+       ``signoff-top-f``, also from a random start state.
    * - S2
      - A model write sent to a partition during its BIST run meets March C-
        on the same macro and is lost with a good status.
@@ -181,8 +185,8 @@ The table gives each finding with its failing case, severity, fix and cover.
        starts to it are refused with the refused status and change nothing.
        Register reads are served.
      - Testbench runs ``test=bist`` and ``test=switch``, which pass in
-       sign-off runs ``signoff-part-f`` (``test=bist``) and
-       ``signoff-top-e`` (both).
+       sign-off runs ``signoff-part-h`` (``test=bist``) and
+       ``signoff-top-f`` (both).
    * - S3
      - The scan port delays name no reference phase, so a chain whose output
        is launched by test_clk2 can pass timing while the tester strobes the
@@ -192,9 +196,9 @@ The table gives each finding with its failing case, severity, fix and cover.
        ``scan_in`` by 2.0 ns and strobes ``scan_out`` at 3.0 ns, and the
        interface document gives each chain group's launching and capturing
        phase. The shift constraints use the same times.
-     - Shift-mode timing in sign-off run ``signoff-top-e``, met at SS, TT
+     - Shift-mode timing in sign-off run ``signoff-top-f``, met at SS, TT
        and FF across the 1 ns phase gaps (0 ps at the lockup latches' D pins,
-       where the latches borrow time, and hold +3.6 ps over all modes), the
-       flat shift timing on ``part-l7-n`` and ``top-aa`` (setup +555.9 ps at SS, hold +9.1 ps at FF), and
-       the scan shift simulation on the routed netlists with these times
+       where the latches borrow time, and hold +5.9 ps in shift), the
+       flat shift timing on ``part-l7-o`` and ``top-ae`` (setup +600.3 ps at
+       SS, hold +9.5 ps at FF), and the scan shift simulation on the routed netlists with these times
        (``make scan-shift``), which passes.

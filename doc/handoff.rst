@@ -85,20 +85,22 @@ Two corrections follow the timing model in the same session.
   growth is taken in the writing session from the latest arrival at the
   wire's first cell, at every slew of the port's own tables, with the
   derate. Every input of both levels drives one cell. The growth reaches
-  4.36 ps at the top and 0.43 ps at the partition. The early wire delay is
+  4.36 ps at the top and 0.43 ps at the partition on layouts ``top-ae`` and
+  ``part-l7-o``. The early wire delay is
   the same at every slew, and the delay arcs from an input (``scan_en`` to
   ``scan_out``) already count the growth, so neither is changed.
 
-The table gives the latency written at the top's ``clk`` pin at the
-sharpest clock edge.
+The table gives the latency written at each level's ``clk`` pin at the
+sharpest clock edge, on layouts ``top-ae`` and ``part-l7-o`` in the release
+run.
 
-======== ======================
-corner   ``clk`` latency (ps)
-======== ======================
-slow     424.9 to 431.6
-typical  315.3 to 321.2
-fast     253.0 to 258.8
-======== ======================
+======== ====================== ======================
+corner   top ``clk`` (ps)       partition ``clk`` (ps)
+======== ====================== ======================
+slow     406.8 to 414.0         262.1 to 277.0
+typical  303.4 to 308.0         196.5 to 209.9
+fast     244.2 to 247.5         160.5 to 172.5
+======== ====================== ======================
 
 2.2 Modes and arcs
 ------------------
@@ -160,8 +162,10 @@ opens, and that arc is the faster. The earliest clock path of every
 register is then too early, which makes the early clock-to-output arcs
 shorter and the setup arcs larger than in the mode where the clock runs.
 The views are therefore pessimistic there, never optimistic, by the amounts
-below, measured on the routed levels (four to seven sample ports each, plain
-delays before the level above applies its derate). Hold and late arcs move
+below, measured on the routed layouts ``part-l7-n`` and ``top-aa`` (four to
+seven sample ports each, plain delays before the level above applies its
+derate). The clock muxes and the trees behind them are built in the same
+way on ``part-l7-o`` and ``top-ae``, where they were not measured again. Hold and late arcs move
 by 1.0 ps at most, on the pessimistic side as well.
 
 ======== ========================== ==========================
@@ -173,23 +177,25 @@ typical  10.3, 9.5, 8.0             9.5, 9.8, 8.4
 fast     8.3, 7.6, 6.8              7.6, 7.9, 7.2
 ======== ========================== ==========================
 
-In ``u_part0`` the earliest ``test_clk`` path to the maintenance busy
+On ``part-l7-n`` the earliest ``test_clk`` path to the maintenance busy
 register passes the mux ``_44879_`` from C1 alone in 11.65 ps at the fast
 corner, an arc that needs A1 high, that is ``test_mode`` low. In capture,
 with A2 and C1 switching together, the gate takes 18.04 ps. The view's arc
 to ``maint_busy`` is 6.8 ps shorter than the partition's capture-mode path,
-and the top's sign-off reads hold into the busy flag's synchronizer at
-+3.56 ps where flat timing reads +18.40 ps. Of that gap 6.3 ps is this arc
-and 8.5 ps the top's capture clock, which sign-off times on its own
-extraction of the top and flat timing on the level's SPEF (``runs/views.rst``).
-No hold buffer of layout top-aa was added for it. Timed on the top's SPEF
-at the fast corner, no path out of a partition with less than 60 ps of hold
-slack (ten in capture, three in the functional mode and none in shift)
-holds a hold cell.
+and the top's sign-off on ``top-aa`` read hold into the busy flag's
+synchronizer at +3.56 ps where flat timing read +18.40 ps. Of that gap
+6.3 ps is this arc and 8.5 ps the top's capture clock, which sign-off times
+on its own extraction of the top and flat timing on the level's SPEF (run
+record "Run views: the timing views of both levels against the routed
+levels"). No hold buffer of layout ``top-aa`` was added for it. Timed on
+the top's SPEF at the fast corner, no path out of a partition with less
+than 60 ps of hold slack (ten in capture, three in the functional mode and
+none in shift) held a hold cell. On ``top-ae`` flat timing reads the same
+path at +20.33 ps in capture at the fast corner.
 
 The clock latency of ``clk`` (section 2.1) is written from the same free
-timing, and the port registers' functional latency is 5.7, 4.7 and 3.8 ps
-later at the slow, typical and fast corners. A view written per mode would
+timing, and on ``top-aa`` the port registers' functional latency was 5.7,
+4.7 and 3.8 ps later at the slow, typical and fast corners. A view written per mode would
 take each clock pin's arcs and latency from a model written in that clock's
 own mode (``test_mode`` and ``scan_en`` low and the test clocks stopped for
 ``clk`` and ``ring_clk``, ``test_mode`` high and ``clk`` and ``ring_clk``
@@ -217,59 +223,60 @@ modes, so the comparison does not see the pessimism of section 2.2.
 A figure agrees when it lies within 1% or 0.5 ps of the routed one. That is
 the margin that sign-off allows between a Liberty view and the same view
 rebuilt (``rebuilt_percent``). Sign-off does not judge a block's Liberty
-against its layout. The table gives the figures of the release views (the
-top's from the release run, ``runs/release-1.1.rst``) and of the views
-written with the correction of section 2.1, both on layouts part-l7-n and
-top-aa (``runs/views.rst``). The arcs into the lockup latches (section 2.2)
-are not compared. The last two columns give the largest difference on the
-optimistic and on the pessimistic side.
+against its layout. The table gives the figures of release 1.2, from
+``make handoff`` in the release run on layouts ``part-l7-o`` and ``top-ae``,
+and those of the top's views of release 1.1 on ``top-aa``, which were
+written without the correction of section 2.1. The arcs into the lockup
+latches (section 2.2) are not compared. The last two columns give the
+largest difference on the optimistic and on the pessimistic side.
 
-======== ========= ======== ====== ======= ===== ========== ===========
-level    views     corner   arcs   outside latch optimistic pessimistic
-======== ========= ======== ====== ======= ===== ========== ===========
-tse_top  release   slow     560    24      16    4.02 ps    1.40 ps
-tse_top  release   typical  560    53      16    4.04 ps    1.08 ps
-tse_top  release   fast     560    85      16    4.06 ps    1.03 ps
-tse_top  corrected slow     560    0       16    0.27 ps    1.40 ps
-tse_top  corrected typical  560    0       16    0.25 ps    1.08 ps
-tse_top  corrected fast     560    0       16    0.38 ps    1.03 ps
-tse_part release   slow     480    0       0     0.39 ps    1.05 ps
-tse_part release   typical  480    0       0     0.41 ps    0.42 ps
-tse_part release   fast     480    0       0     0.43 ps    0.56 ps
-tse_part corrected slow     480    0       0     0.37 ps    1.05 ps
-tse_part corrected typical  480    0       0     0.31 ps    0.42 ps
-tse_part corrected fast     480    0       0     0.33 ps    0.56 ps
-======== ========= ======== ====== ======= ===== ========== ===========
+======== ======= ======== ====== ======= ===== ========== ===========
+level    release corner   arcs   outside latch optimistic pessimistic
+======== ======= ======== ====== ======= ===== ========== ===========
+tse_part 1.2     slow     480    0       0     0.35 ps    1.05 ps
+tse_part 1.2     typical  480    0       0     0.31 ps    0.41 ps
+tse_part 1.2     fast     480    0       0     0.33 ps    0.56 ps
+tse_top  1.2     slow     560    0       16    0.36 ps    1.56 ps
+tse_top  1.2     typical  560    0       16    0.29 ps    1.22 ps
+tse_top  1.2     fast     560    0       16    0.41 ps    1.10 ps
+tse_top  1.1     slow     560    24      16    4.02 ps    1.40 ps
+tse_top  1.1     typical  560    53      16    4.04 ps    1.08 ps
+tse_top  1.1     fast     560    85      16    4.06 ps    1.03 ps
+======== ======= ======== ====== ======= ===== ========== ===========
 
-The release views of the top fell short at eleven ports (``ev_instrument[0]``,
-``ev_instrument[7]``, ``ev_tag[0]``, ``ev_tag[15]``, ``ev_valid``,
-``ring_in_data[0]``, ``ring_in_data[7]``, ``ring_in_valid``, ``rst_n``,
-``scan_in[35]`` and ``test_mode``), all in setup figures. On ``ev_tag[0]``
-at the slow corner the shortfall was 0.13, 1.93, 4.02 and 4.11 ps at input
-slews of 5, 20, 80 and 160 ps, the same at every clock slew, and 4.02 to
-4.06 ps at 80 ps at the three corners. The derated late arrival at the
-input's first cell is 9.30, 9.43, 11.23, 13.32 and 13.41 ps at slews of 0,
-5, 20, 80 and 160 ps, so the shortfall is its growth over the sharp edge,
-to 0.01 ps. Hold agreed, because the early arrival stays 8.18 ps at every
-slew. Other causes were ruled out. The writer's own extraction, which the
-layout tool hands to the timer without its list of couplings, and the SPEF
-give the same path delays on ``ev_tag[0]``, to 0.001 ps. Written and timed
-without any derate, the shortfall is the same growth without the 5%, so the
-derate of the input wires is not lost. A path launched at a port has no
-clock reconvergence credit, and every figure is read at a table point. The
-partition's release views fell short in the same way by at most 0.43 ps,
-in setup figures of ``scan_en``, within the margin.
+No figure of release 1.2 lies outside the margin, at either level or any
+corner. The largest pessimistic differences are clock-to-output figures of
+``ring_out_data`` and ``scan_out``, 0.4 to 1.6 ps on figures of 730 to
+1,220 ps, that is within 0.15%. The largest optimistic ones are the paths
+from ``scan_en`` to ``scan_out``, 0.29 to 0.41 ps, within the 0.5 ps
+margin.
 
-With the comparison as the release had it, the partition's views showed 12
-hold figures of ``test_mode`` outside the margin at each corner, pessimistic
-by up to 175.9 ps. The check took the slack of the register path, which
-reports last, and not that of the clock mux's gating check, which the view
-gives.
+The views of release 1.1 fell short at eleven of the top's ports
+(``ev_instrument[0]``, ``ev_instrument[7]``, ``ev_tag[0]``, ``ev_tag[15]``,
+``ev_valid``, ``ring_in_data[0]``, ``ring_in_data[7]``, ``ring_in_valid``,
+``rst_n``, ``scan_in[35]`` and ``test_mode``), all in setup figures. On
+``ev_tag[0]`` at the slow corner the shortfall was 0.13, 1.93, 4.02 and
+4.11 ps at input slews of 5, 20, 80 and 160 ps, the same at every clock
+slew, and 4.02 to 4.06 ps at 80 ps at the three corners. The derated late
+arrival at the input's first cell is 9.30, 9.43, 11.23, 13.32 and 13.41 ps
+at slews of 0, 5, 20, 80 and 160 ps, so the shortfall is its growth over
+the sharp edge, to 0.01 ps. Hold agreed, because the early arrival stays
+8.18 ps at every slew. Other causes were ruled out. The writer's own
+extraction, which the layout tool hands to the timer without its list of
+couplings, and the SPEF give the same path delays on ``ev_tag[0]``, to
+0.001 ps. Written and timed without any derate, the shortfall is the same
+growth without the 5%, so the derate of the input wires is not lost. A
+path launched at a port has no clock reconvergence credit, and every figure
+is read at a table point. The partition's views of release 1.1 fell short
+in the same way by at most 0.43 ps, in setup figures of ``scan_en``, within
+the margin.
 
-The remaining differences lie within the margin. The largest pessimistic
-ones are the clock-to-output figures of ``scan_out`` and ``ring_out_*``,
-1.0 to 1.4 ps on figures of 560 to 1,130 ps. The largest optimistic ones are
-the paths from ``scan_en`` to ``scan_out``, 0.2 to 0.4 ps at both slews.
+Release 1.1 did not compare the partition's views. With the check as it
+then stood, they showed 12 hold figures of ``test_mode`` outside the margin
+at each corner, pessimistic by up to 175.9 ps. The check took the slack of
+the register path, which reports last, and not that of the clock mux's
+gating check, which the view gives. It now takes the worst path of a
+report and fails on a path that it cannot read.
 
 3. Pin order
 ============
@@ -293,7 +300,7 @@ order and ``clk`` lies at 255.516 um against a middle of 255.528 um.
 memory BIST simulation of every controller on the final netlists of both
 levels (``make scan-shift bist-netlist``), and summarizes them in
 ``build/handoff/simulations.txt``. The table gives the result in the
-release run on layouts part-l7-n and top-aa.
+release run of release 1.2 on layouts ``part-l7-o`` and ``top-ae``.
 
 ========== ======= ================ ======= ================ ===========================
 level      chains  flops a chain    latches BIST controllers result
@@ -330,4 +337,6 @@ partition and 13 to 14 s for the top, and ``make handoff-views`` took 334 s,
 six comparison sessions of 49 to 58 s each. The scan shift
 check took 108 s (40 s for the partition, 8 s for the top, and 58 s for the
 top's shift activity run, which the check adds), and the BIST check 38 s
-(15 s for the partition and 20 s for the top).
+(15 s for the partition and 20 s for the top). In the release run of
+release 1.2, ``make handoff`` took 12.5 minutes on the signed-off build with
+four threads, both levels' views compared.

@@ -19,9 +19,10 @@ function, pipeline and ring protocol are given in the specification
 (Javari-TSE Specification, sections 2 to 5), and every port in the interface
 document (Javari-TSE Interface, section 1).
 
-The figures in these notes come from the layouts ``part-l7-l`` and ``top-n``
-and from their sign-off runs ``signoff-part-d`` and ``signoff-top-c``, unless
-another run is named.
+The figures in these notes come from the layouts ``part-l7-o`` and
+``top-ae`` of release 1.2, from their sign-off runs ``signoff-part-h`` and
+``signoff-top-f`` and from the project's checks in the same release run,
+unless another run is named.
 
 2. Ports and pins
 =================
@@ -49,8 +50,8 @@ ports                                                          pins  edge  layer
 The south-edge order is fixed by the decoder's interface definition and is
 given in the interface document (Javari-TSE Interface, section 3). Its 579
 pins lie between 25.6 and 276.7 um from the west edge, with ``clk`` at
-255.5 um, the centre of the edge. The 100 west-edge pins lie between 2.0 and
-110.6 um from the south edge, in an order chosen by the pin placer. The
+255.5 um, the centre of the edge. The 100 west-edge pins lie between 4.8 and
+107.8 um from the south edge, in an order chosen by the pin placer. The
 hand-off folder of the top (``build/handoff/tse_top/``) holds a pin-order
 file written from the routed top, which lists every signal pin's edge,
 layer and position in order along each edge. The supply pins are the M9 straps over the whole outline
@@ -83,17 +84,59 @@ Every clock carries 20 ps of setup and 8 ps of hold uncertainty in the
 constraints, and the chip's jitter and its skew to the block's clock pins
 must fit within them. Every port delay counts from the clock's mean arrival
 at the block's own registers, so the chip's tree must deliver each clock to
-the block's pin earlier by the block's insertion delay. For clk that delay
-is 441.7 ps at the slow corner and 272.1 ps at the fast corner, from the pin
-to the mean arrival at the top's registers, in the layout's own timing of
-``top-aa``. The 578 event and score registers arrive 1.4 ps before to 5.4 ps
-after that mean at the slow corner and 10.8 to 4.9 ps before it at the fast
-corner, where sign-off measured at most 16.8 ps from the mean against the
-33.3 ps that it allows. The timing model carries each clock pin's insertion
-delay. For clk that is the port registers' latency timed without modes,
-which is 5.7, 4.7 and 3.8 ps earlier at the slow, typical and fast corners
-than their latency in functional mode (section 10), and the chip's tree
-should be balanced against the functional figure.
+the block's pin earlier by the block's insertion delay. The table gives
+that delay, from the pin to the mean arrival at the top's registers, as
+sign-off measured it in ``signoff-top-f`` (clk and ring_clk in functional
+mode, test_clk0 in capture mode).
+
+========= =========== ============ ===========
+clock     slow (ps)   typical (ps) fast (ps)
+========= =========== ============ ===========
+clk       441.7       334.4        274.9
+ring_clk  484.4       369.2        304.8
+test_clk0 476.9       358.8        292.3
+========= =========== ============ ===========
+
+The layout's own timing of ``top-ae`` puts the mean arrival of clk at
+438.5 ps at the slow corner and 271.2 ps at the fast corner. The 578 event
+and score registers arrive 2.5 ps before to 4.7 ps after that mean at the
+slow corner and 13.9 to 10.7 ps before it at the fast corner, where
+sign-off measured at most 15.9 ps from the mean against the 33.3 ps that it
+allows. The timing model carries each clock pin's insertion delay. For clk
+that is the port registers' latency timed without modes, which on layout
+``top-aa`` was 5.7, 4.7 and 3.8 ps earlier at the slow, typical and fast
+corners than their latency in functional mode (section 10), and the chip's
+tree should be balanced against the functional figure.
+
+The five test clocks must reach the block's pins in their nominal
+relation, together in capture and 1.0 ns apart in shift, within the
+uncertainty above. The capture paths between the top's registers and the
+partitions lie inside the block and are timed with the clocks aligned at
+its pins, and the timing model does not hold them. The chip therefore
+delivers ``test_clk1`` to ``test_clk4`` with the insertion delay of
+``test_clk0``, and does not balance each against the latency that the
+timing model gives its own pin.
+
+Inside the block, ``test_clk0`` passes two delay cells at its port, ahead
+of its tree, its lockup latches and the top's clock muxes. Each of
+``test_clk1`` to ``test_clk4`` reaches its partition's pin over a line of
+repeaters of its own (BUFx16f in SLVT, segments of about 90 um) and a few
+delay cells, which the layout trims on the extracted wires. A pin is aimed
+at its partition's core clock arrival, shifted by the top's own difference
+between its test and core clocks, less a lead of 12 ps. The table gives
+each pin at the slow corner in the layout's own timing of ``top-ae``.
+
+======== ========= ============= ================ ===================
+instance clock     repeaters     arrival from pin behind its led aim
+======== ========= ============= ================ ===================
+u_part0  test_clk1 2 over 111 um 219.7 ps         12.1 ps
+u_part1  test_clk2 3 over 227 um 217.5 ps         11.5 ps
+u_part2  test_clk3 4 over 342 um 264.1 ps         9.7 ps
+u_part3  test_clk4 6 over 457 um 259.1 ps         5.5 ps
+======== ========= ============= ================ ===================
+
+Every pin thus stands within 0.1 ps of the core clock alignment or ahead of
+it.
 
 4. Resets
 =========
@@ -229,25 +272,25 @@ copy's own pattern.
 7.2 Supply current
 ------------------
 
-The peak power of one copy is 208.1 mW at the typical corner, with events
+The peak power of one copy is 208.0 mW at the typical corner, with events
 at full rate (one every 4 cycles, random features). It is taken from the
 testbench's workload run simulated on the final netlists of both levels,
 over its 1,000 events, and includes the four partitions at 46.3 mW each
-(Javari-TSE Specification, section 10.5). The sign-off's own power, 131.6 mW,
+(Javari-TSE Specification, section 10.5). The sign-off's own power, 131.5 mW,
 averages the whole workload run, most of which is BIST and model loading,
 and is not the peak. The table gives the current of one copy at 0.7 V.
 
 ================================== ========== ========= ============
 basis                              power (mW) current   per VDD bump
 ================================== ========== ========= ============
-peak with events at full rate      208.1      297.3 mA  14.9 mA
-1.25 x peak                        260.1      371.6 mA  18.6 mA
-sign-off workload power            131.6      187.9 mA  9.4 mA
-shift with random data             65.0       92.8 mA   4.6 mA
-1.25 x shift                       81.2       116.0 mA  5.8 mA
+peak with events at full rate      208.0      297.2 mA  14.9 mA
+1.25 x peak                        260.0      371.4 mA  18.6 mA
+sign-off workload power            131.5      187.9 mA  9.4 mA
+shift with random data             64.9       92.7 mA   4.6 mA
+1.25 x shift                       81.1       115.9 mA  5.8 mA
 ================================== ========== ========= ============
 
-Two copies draw twice these currents. In shift the block draws 65.0 mW
+Two copies draw twice these currents. In shift the block draws 64.9 mW
 with random data in every chain.
 
 7.3 IR drop left to the chip
@@ -268,8 +311,8 @@ VDD  1.79% 12.5 mV  0.30% 2.1 mV   2.09% 14.6 mV  2.61% 18.3 mV   0.39% 2.7 mV
 VSS  1.04% 7.3 mV   0.29% 2.0 mV   1.33% 9.3 mV   1.66% 11.6 mV   1.34% 9.4 mV
 ==== ============== ============== ============== =============== ===============
 
-The figures come from the IR checks of the release run on layouts
-``part-l7-n`` and ``top-aa`` (Javari-TSE Specification, section 10.4). The
+The figures come from the IR checks of the release 1.2 run on layouts
+``part-l7-o`` and ``top-ae`` (Javari-TSE Specification, section 10.4). The
 sum is an upper bound, because the two worst points need not lie on one
 path. The drop is linear in current, so the chip's own share must hold at
 the same 1.25 times the peak.
@@ -347,8 +390,15 @@ into account.
   block's variation is written into them. Written without it, the views of
   the partition read hold into a partition about 11 ps better at the fast
   corner, and setup about 20 ps better at the slow one, than flat timing
-  across the levels did (``runs/top-z.rst``). A chip that derates the
-  block's instance must not apply a check derate to it again.
+  across the levels did (run record "Runs top-z to top-aa: the partitions'
+  test clocks and derated views"). A chip that derates the block's instance
+  must not apply a check derate to it again.
+* Each setup table also counts the late delay that the input's wire, from
+  the pin to its first cell, gains with the slew at the pin, which the
+  timing model alone leaves out. It raises the top's setup arcs by up to
+  4.36 ps and the partition's by up to 0.43 ps. With it, every compared arc of both
+  levels' views lies within 1% or 0.5 ps of the routed level (Javari-TSE
+  Hand-off, section 2.3).
 * The views have no modes (Javari-TSE Hand-off, section 2.2), so every
   clock is timed through its clock mux as if the other mode's inputs could
   still switch. The early clock-to-output arcs and the setup arcs of the
@@ -361,10 +411,12 @@ into account.
   should time the path flat in its own mode, from the netlists and SPEF
   files of both levels in the hand-off (``read_spef -path`` for each
   partition instance), with the mode's case analysis at the block's pins.
-  Inside the block, the partition's view takes 6.3 ps from the top's
-  capture hold into the busy flag's synchronizer, which sign-off reads at
-  +3.56 ps, and costs no hold buffer. The figures come from layouts
-  part-l7-n and top-aa.
+  Inside the block, the partition's view took 6.3 ps from the top's
+  capture hold into the busy flag's synchronizer on layout ``top-aa``,
+  which cost no hold buffer. These figures were measured on layouts
+  ``part-l7-n`` and ``top-aa`` (Javari-TSE Hand-off, section 2.2), and the
+  clock muxes and their trees are built in the same way on ``part-l7-o``
+  and ``top-ae``.
 * The SRAMs have typical-only timing views. The constraints give them twice
   the cells' 5% derate, and every SRAM arc in the slow and fast models comes
   from the typical view.
@@ -374,7 +426,6 @@ into account.
 * Every power and IR figure rests on the specification's SRAM power at
   full-rate access (Javari-TSE Specification, section 10.1), not on a
   characterized view, and is an estimate.
-* The sign-off DRC deck ran on a sample of windows, 250 of the top's 1,248
-  and 46 of the partition's 228.
+* The sign-off DRC deck ran on a sample of windows, 250 of the top's 1,248 and 46 of the partition's 228.
 * The kit has no LVS deck. Sign-off LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device.

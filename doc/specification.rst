@@ -986,26 +986,26 @@ its own.
 
 A partition cell sees the drop of its own grid and that of the top, so the
 3% limit applies to their sum. The table gives each level's worst static
-drop at the typical corner on the release layouts ``part-l7-n`` and
-``top-aa``, their sum, and the sum at 1.25 times the power. The simulated
+drop at the typical corner on the layouts of release 1.2, ``part-l7-o``
+and ``top-ae``, their sum, and the sum at 1.25 times the power. The simulated
 rows come from the IR checks of ``make targets`` (``func-ir`` and
-``shift-ir``) in the release run of commit 32b4d04, which feed each level
+``shift-ir``) in the release run of commit e8d9f25, which feed each level
 as the sign-off does: the partition at its M6 supply pins, the top at the
 points of each net's M9 straps under its bumps. The scaled rows take the
-drops of the sign-off runs ``signoff-part-f`` and ``signoff-top-e`` at the
+drops of the sign-off runs ``signoff-part-h`` and ``signoff-top-f`` at the
 workload's power and multiply each level's by its peak over workload
-power, 1.596 for the partition and 1.585 for the top. A sum is an upper
+power, 1.596 for the partition and 1.581 for the top. A sum is an upper
 bound, because the two worst points need not lie on one path.
 
 ===== =============== ==== =========== ===== ===== =========== ==========
 power basis           rail partition % top % sum % sum x1.25 % result
 ===== =============== ==== =========== ===== ===== =========== ==========
-peak  simulated       VDD  0.298       1.792 2.090 2.61        met
-peak  simulated       VSS  0.289       1.040 1.329 1.66        met
-peak  sign-off scaled VDD  0.460       1.830 2.290 2.86        not judged
-peak  sign-off scaled VSS  0.416       1.490 1.906 2.38        not judged
+peak  simulated       VDD  0.298       1.793 2.091 2.61        met
+peak  simulated       VSS  0.289       1.039 1.328 1.66        met
+peak  sign-off scaled VDD  0.460       1.826 2.286 2.86        not judged
+peak  sign-off scaled VSS  0.417       1.117 1.533 1.92        not judged
 shift simulated       VDD  0.047       0.560 0.607 0.76        met
-shift simulated       VSS  0.043       0.327 0.370 0.46        met
+shift simulated       VSS  0.043       0.326 0.370 0.46        met
 ===== =============== ==== =========== ===== ===== =========== ==========
 
 The target is judged on the simulated peak, 2.61% on VDD and 1.66% on VSS,
@@ -1022,7 +1022,7 @@ workload run.
 On the earlier layouts ``part-l7-l`` and ``top-n`` the peak VDD sum was
 3.56% at 1.25 times, over the limit, with the top's grid at 2.54%. The top's
 M8 and M9 mesh then had one 1.6 um strap of each net every 10 um; it now has
-one of 1.48 um every 5 um (``runs/top-x.rst``). The worst points of the top
+one of 1.48 um every 5 um (run record "Runs part-l7-m to top-y: port hold, global-route overflow and IR"). The worst points of the top
 lie at the partitions' pins near the middle of the die, and those of the
 partition at SRAM clock buffers.
 
@@ -1032,12 +1032,12 @@ corner.
 ======== ============= ========= ==========
 level    workload (mW) peak (mW) shift (mW)
 ======== ============= ========= ==========
-tse_part 29.04         46.34     14.41
-tse_top  131.65        208.64    65.37
+tse_part 29.04         46.35     14.42
+tse_top  131.54        208.01    64.89
 ======== ============= ========= ==========
 
-The workload figures are the sign-off's (runs ``signoff-part-f`` and
-``signoff-top-e``). The top's figures include its four partition instances.
+The workload figures are the sign-off's (runs ``signoff-part-h`` and
+``signoff-top-f``). The top's figures include its four partition instances.
 
 10.5 Activity
 -------------
@@ -1157,6 +1157,14 @@ top's VSS drop by 43%, and the target is judged on the simulated peak. No
 window of BIST or model loading was simulated on its own. At the worst
 points the clock buffers draw the same in the workload's average as in the
 peak window.
+
+The figures of this section come from ``part-l7-n`` and ``top-aa``. On the
+layouts of release 1.2, ``part-l7-o`` and ``top-ae``, ``ir-budget`` in the
+release run finds the partition's worst points at the same two cells with
+the same drops, rising 1.035 (VDD) and 1.108 (VSS) times for a power ratio
+of 1.596, and the top's worst points at ``u_part1``'s supply pins at both
+powers on both rails, rising 1.553 (VDD) and 1.471 (VSS) times for a power
+ratio of 1.581.
 
 10.7 Cross-checks
 -----------------

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: part-equiv top-equiv part-equiv-fault top-sum-equiv top-sum-equiv-fault \
-        part-sum-equiv part-sum-equiv-fault
+        part-sum-equiv part-sum-equiv-fault eco-equiv eco-equiv-fault
 
 EQUIV_DIR          ?= build/equiv
 EQUIV_THREADS      ?= 4
@@ -52,7 +52,7 @@ define EQUIV_CHECK
 	mkdir -p $(3)/in
 	gatesyn ref --top $(2) $($(1)_EQUIV_REF_FLAGS) $(addprefix --lib ,$($(1)_EQUIV_LIBS)) \
 	    --remove-port scan_out --ignore-assertions --threads $(EQUIV_THREADS) \
-	    --findings $(3)/findings.txt -o $(3)/in/ref.v $(EQUIV_RTL) \
+	    --findings $(3)/findings.txt -o $(3)/in/ref.v $(or $($(1)_EQUIV_RTL),$(EQUIV_RTL)) \
 	    > $(3)/ref.log 2>&1 || (tail -20 $(3)/ref.log; false)
 	python3 tools/equiv/prepare.py --work $(3) --top $(2) \
 	    --netlist $($(1)_EQUIV_NETLIST) --stages $($(1)_EQUIV_STAGES) \
@@ -148,3 +148,31 @@ part-sum-equiv: $(PART_EQUIV_BUILD)
 part-sum-equiv-fault: $(PART_EQUIV_BUILD)
 	$(call SUM_CHECK,$(EQUIV_DIR)/part_sum_fault,$(PART_EQUIV_NETLIST),$(PART_SUM_CUT_FLAGS) \
 	    --swap 'lane_sum_n[0]' 'lane_sum_n[1]',part_sum,1)
+
+# ----------------------------------------------------------------------------
+#  Halt ECO
+# ----------------------------------------------------------------------------
+# The ECO top against the patched RTL, with the top's settings. The stages
+# of the patched RTL's synthesis guide the search; with release 1.2's the
+# run found no relation between the registers (exit 2). Release 1.2's own
+# netlist must be found unequal to the patched RTL (exit 1).
+ECO_EQUIV_BUILD    ?= eco-netlist eco-synth
+ECO_EQUIV_NETLIST  ?= build/tse_top_eco/final.v
+ECO_EQUIV_STAGES   ?= build/tse_top_eco/stages
+ECO_EQUIV_LIBS      = $(TOP_EQUIV_LIBS)
+ECO_EQUIV_CLOCKS    = $(TOP_EQUIV_CLOCKS)
+ECO_EQUIV_PREPARE_FLAGS = $(TOP_EQUIV_PREPARE_FLAGS)
+ECO_EQUIV_RTL       = $(addprefix build/eco/src/,$(RTL_FILES))
+
+RELEASE_EQUIV_NETLIST = build/tse_top/final.v
+RELEASE_EQUIV_STAGES  = $(ECO_EQUIV_STAGES)
+RELEASE_EQUIV_LIBS    = $(ECO_EQUIV_LIBS)
+RELEASE_EQUIV_CLOCKS  = $(ECO_EQUIV_CLOCKS)
+RELEASE_EQUIV_PREPARE_FLAGS = $(ECO_EQUIV_PREPARE_FLAGS)
+RELEASE_EQUIV_RTL     = $(ECO_EQUIV_RTL)
+
+eco-equiv: macro-views eco-source $(ECO_EQUIV_BUILD)
+	$(call EQUIV_CHECK,ECO,tse_top,$(EQUIV_DIR)/tse_top_eco,,0)
+
+eco-equiv-fault: macro-views eco-synth $(TOP_EQUIV_BUILD)
+	$(call EQUIV_CHECK,RELEASE,tse_top,$(EQUIV_DIR)/tse_top_eco_fault,,1)

@@ -86,21 +86,36 @@ $(CURDIR)/build/macros/%_typical.lib: flow/scripts/macro_views.py
 # ----------------------------------------------------------------------------
 #  Sign-off and landing checks
 # ----------------------------------------------------------------------------
-# The sign-offs run one after the other, the partition first, because the
-# top's needs the partition's run and each takes most of the machine.
+# Release 1.2 and the ECO are built first. The partition's sign-off runs
+# beside the project's checks of the ECO top, and the two tops' sign-offs,
+# which need the partition's run, side by side after it. The IR budget of
+# the ECO top reads the power of its sign-off.
 ifeq ($(DESIGN_CONFIG),)
-SIGNOFF_JOBS ?= 4
-# SIGNOFF_OPTIONS=--release runs both levels against the release bars
+SIGNOFF_JOBS ?= 6
+# SIGNOFF_OPTIONS=--release runs every level against the release bars
 SIGNOFF_OPTIONS ?=
+SIGNOFF = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(1) \
+          > build/signoff/$(1).log 2>&1; status=$$?; tail -3 build/signoff/$(1).log; exit $$status
 
-.PHONY: signoff check
+.PHONY: signoff check signoff-part signoff-top signoff-top-eco
 
 signoff:
 	$(MAKE) part-gds part-abstract part-netlist
 	$(MAKE) top-gds top-netlist
-	signoff run signoff/tse_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/tse_part
-	signoff run signoff/tse_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/tse_top
-	$(MAKE) checks targets
+	$(MAKE) eco
+	mkdir -p build/signoff
+	$(MAKE) -j 2 signoff-part eco-checks-targets
+	$(MAKE) -j 2 signoff-top signoff-top-eco
+	$(MAKE) eco-ir-budget
+
+signoff-part:
+	$(call SIGNOFF,tse_part)
+
+signoff-top:
+	$(call SIGNOFF,tse_top)
+
+signoff-top-eco:
+	$(call SIGNOFF,tse_top_eco)
 
 check:
 	bash scripts/check.sh
@@ -108,6 +123,7 @@ check:
 include scripts/checks.mk
 include scripts/targets.mk
 include scripts/handoff.mk
+include eco/eco.mk
 -include tools/equiv.mk
 endif
 
@@ -132,7 +148,7 @@ MODE_TIMING   := $(TIMING) TIMING_MODES="func shift capture"
 MODE_SDC_FILES = $(foreach mode,func shift capture,$(subst .func.,.$(mode).,$(SDC_FILE)))
 
 export FILL_CELLS MIN_CLOCK_LAYER PORT_CLOCK PORT_CLOCK_PORTS PORT_CLOCK_TREE TEST_CLOCK REMOVE_SPARE_HOLD_BUFFERS \
-       PORT_HOLD_AFTER_GLOBAL_ROUTE ECO_HOLD_MARGIN
+       PORT_HOLD_AFTER_GLOBAL_ROUTE ECO_HOLD_MARGIN ECO_START
 
 .PHONY: synth floorplan place cts route gds abstract netlist picture check run
 
@@ -179,10 +195,20 @@ $(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flo
 	    || (tail -30 $(RESULTS_DIR)/logs/5_route.log; false)
 
 # The last slew and capacitance repairs, on the routed and filled database
+ifeq ($(ECO_START),)
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl flow/scripts/test_clocks.tcl $(MODE_SDC_FILES)
 	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/eco.tcl > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
 	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
 	cat $(RESULTS_DIR)/reports/final_wns.txt
+
+# A functional ECO starts from another level's routed database instead
+else
+$(RESULTS_DIR)/final.odb: $(ECO_START) $(ECO_SCRIPT) $(MODE_SDC_FILES)
+	mkdir -p $(RESULTS_DIR)/logs
+	$(MODE_TIMING) $(PNR) $(ECO_SCRIPT) > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
+	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
+	cat $(RESULTS_DIR)/reports/final_wns.txt
+endif
 
 # ----------------------------------------------------------------------------
 #  GDS, abstract and timing views

@@ -44,6 +44,8 @@ signoff_step() {
 #  Reference model
 # ----------------------------------------------------------------------------
 step model-tests python3 -m pytest model -q
+step eco-source make eco-source
+step eco-model-tests python3 -m pytest build/eco/src/model -q
 
 # ----------------------------------------------------------------------------
 #  Design, lock, testbench, coverage and mutants
@@ -82,12 +84,15 @@ background_step part-function signoff_step "$LOG_DIR/part-function" signoff/tse_
     --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-part-function
 background_step top-function signoff_step "$LOG_DIR/top-function" signoff/tse_top.toml \
     --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-top-function
+background_step eco-function signoff_step "$LOG_DIR/eco-function" signoff/tse_top_eco.toml \
+    --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-eco-function
 
 # ----------------------------------------------------------------------------
 #  Layout at full size
 # ----------------------------------------------------------------------------
 step part-layout make part-route
 step top-layout make top-route
+step eco-layout make eco-route eco-netlist
 step floorplan-check make check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -112,10 +117,13 @@ step part-equivalence make part-equiv
 step top-equivalence make top-equiv
 step score-sum-equivalence make top-sum-equiv
 step part-sum-equivalence make part-sum-equiv
+step eco-equivalence make eco-equiv
+step eco-equivalence-demo make eco-equiv-fault
 
 wait
 collect_step part-function
 collect_step top-function
+collect_step eco-function
 
 # ----------------------------------------------------------------------------
 #  Summary

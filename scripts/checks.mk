@@ -7,6 +7,9 @@ export SIM_THREADS ?= 4
 CHECK_DIR          ?= build/checks
 CHECK_BUILD        ?= build
 CHECK_OPTIONS       = --build $(CHECK_BUILD) --netlists $(CHECK_DIR)/netlists
+# The benches and the top's RTL of another top, such as the ECO's
+CHECK_TB           ?= tb
+CHECK_TOP_DESIGN   ?= designs/tse_top.json
 
 .PHONY: scan-shift bist-netlist four-state checks checks-demo
 
@@ -17,10 +20,10 @@ scan-shift:
 	scripts/scan_shift $(CHECK_OPTIONS) --work $(CHECK_DIR)/scan_shift
 
 bist-netlist:
-	scripts/bist_netlist $(CHECK_OPTIONS) --work $(CHECK_DIR)/bist_netlist
+	scripts/bist_netlist $(CHECK_OPTIONS) --tb $(CHECK_TB) --work $(CHECK_DIR)/bist_netlist
 
 four-state:
-	scripts/four_state $(CHECK_OPTIONS) --work $(CHECK_DIR)/four_state
+	scripts/four_state $(CHECK_OPTIONS) --top-design $(CHECK_TOP_DESIGN) --work $(CHECK_DIR)/four_state
 
 checks: scan-shift bist-netlist four-state
 

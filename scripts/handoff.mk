@@ -11,10 +11,13 @@ HANDOFF_TOP_DIR  = $(abspath $(HANDOFF_BUILD)/tse_top)
 HANDOFF_CORNERS  = slow typical fast
 HANDOFF_CLOCK    = $(strip $(shell sed -n 's/^PORT_CLOCK *= *//p' flow/$(1)/config.mk))
 HANDOFF_LEVELS   = tse_part tse_top
+# Another top, such as the ECO's, comes with its own configuration and benches
+HANDOFF_TOP_CONFIG ?= flow/tse_top/config.mk
+HANDOFF_TB         ?= tb
 
 HANDOFF_PART = $(MAKE) --no-print-directory DESIGN_CONFIG=flow/tse_part/config.mk \
                RESULTS_DIR=$(HANDOFF_PART_DIR) PNR_THREADS=$(HANDOFF_THREADS)
-HANDOFF_TOP  = $(MAKE) --no-print-directory DESIGN_CONFIG=flow/tse_top/config.mk \
+HANDOFF_TOP  = $(MAKE) --no-print-directory DESIGN_CONFIG=$(HANDOFF_TOP_CONFIG) \
                RESULTS_DIR=$(HANDOFF_TOP_DIR) PARTITION_DIR=$(HANDOFF_PART_DIR) \
                VIEW_SDC_FILE=$(CURDIR)/constraints/tse_top.views.sdc PNR_THREADS=$(HANDOFF_THREADS)
 
@@ -91,7 +94,7 @@ handoff-pins:
 #  Simulations on the final netlists
 # ----------------------------------------------------------------------------
 HANDOFF_SIMULATION = $(MAKE) --no-print-directory CHECK_DIR=$(HANDOFF_CHECKS) \
-                     CHECK_BUILD=$(HANDOFF_BUILD) SIM_THREADS=$(HANDOFF_THREADS)
+                     CHECK_BUILD=$(HANDOFF_BUILD) CHECK_TB=$(HANDOFF_TB) SIM_THREADS=$(HANDOFF_THREADS)
 
 handoff-simulations:
 	mkdir -p $(HANDOFF_CHECKS)

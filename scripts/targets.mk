@@ -5,9 +5,14 @@
 TARGET_THREADS ?= 4
 export TARGET_THREADS
 
-LEVEL_DEFS        := build/tse_part/final.def build/tse_top/final.def
+# TARGET_OUT and CHECK_BUILD point the checks at another top, such as the
+# ECO's, with the sign-off report that gives its power.
+TARGET_OUT        ?= build/targets
+TARGET_TOP_REPORT ?= build/signoff/tse_top/report.json
+TARGET_OPTIONS     = --build $(CHECK_BUILD) --out $(TARGET_OUT)
+LEVEL_DEFS        := $(CHECK_BUILD)/tse_part/final.def $(CHECK_BUILD)/tse_top/final.def
 SHIFT_ACTIVITY    := $(CHECK_DIR)/scan_shift/tse_top/shift_activity.saif
-WORKLOAD_ACTIVITY := build/targets/workload/tse_top/workload_activity.saif
+WORKLOAD_ACTIVITY := $(TARGET_OUT)/workload/tse_top/workload_activity.saif
 
 .PHONY: targets flat-timing slvt-share hold-buffers shift-ir func-ir ir-budget targets-demo
 
@@ -17,22 +22,22 @@ targets: slvt-share hold-buffers flat-timing shift-ir func-ir ir-budget
 #  Checks
 # ----------------------------------------------------------------------------
 flat-timing: $(LEVEL_DEFS)
-	scripts/flat_timing
+	scripts/flat_timing $(TARGET_OPTIONS)
 
 slvt-share: $(LEVEL_DEFS)
-	scripts/slvt_share
+	scripts/slvt_share $(TARGET_OPTIONS)
 
 hold-buffers: $(LEVEL_DEFS)
-	scripts/hold_buffers
+	scripts/hold_buffers $(TARGET_OPTIONS)
 
 shift-ir: $(LEVEL_DEFS) $(SHIFT_ACTIVITY)
-	scripts/shift_ir --activity $(SHIFT_ACTIVITY)
+	scripts/shift_ir $(TARGET_OPTIONS) --activity $(SHIFT_ACTIVITY)
 
 func-ir: $(LEVEL_DEFS) $(WORKLOAD_ACTIVITY)
-	scripts/shift_ir --mode func --activity $(WORKLOAD_ACTIVITY)
+	scripts/shift_ir $(TARGET_OPTIONS) --mode func --activity $(WORKLOAD_ACTIVITY)
 
 ir-budget: shift-ir func-ir
-	scripts/ir_budget
+	scripts/ir_budget --build $(CHECK_BUILD) --results $(TARGET_OUT) --top-report $(TARGET_TOP_REPORT)
 
 # ----------------------------------------------------------------------------
 #  Activity
@@ -44,7 +49,7 @@ $(SHIFT_ACTIVITY): $(LEVEL_DEFS)
 
 $(WORKLOAD_ACTIVITY): $(LEVEL_DEFS)
 	scripts/workload_activity --build $(CHECK_BUILD) --netlists $(CHECK_DIR)/netlists \
-	    --work build/targets/workload || { rm -f $@; exit 1; }
+	    --design $(CHECK_TOP_DESIGN) --work $(TARGET_OUT)/workload || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 #  Failure demonstrations

@@ -1,0 +1,90 @@
+# ============================================================================
+#  eco.mk   Halt ECO on release 1.2's routed top
+# ============================================================================
+
+ECO        = $(MAKE) --no-print-directory DESIGN_CONFIG=flow/tse_top_eco/config.mk
+ECO_SRC    = build/eco/src
+ECO_PATCH  = eco/halt.patch
+ECO_COPY   = rtl tb model tests doc
+ECO_LEVELS = build/eco/levels
+
+.PHONY: eco-source eco-synth eco-route eco-gds eco-netlist eco-abstract eco-picture eco-levels eco \
+        eco-checks eco-targets eco-checks-targets eco-ir-budget eco-handoff
+
+# ----------------------------------------------------------------------------
+#  Patched copy of the project
+# ----------------------------------------------------------------------------
+# The patch must apply exactly, so a release 1.2 file that has moved under
+# it stops the build.
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(shell find $(ECO_COPY) -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	touch $@
+
+eco-source: $(ECO_SRC)/.patched
+
+# ----------------------------------------------------------------------------
+#  Stages
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized in full as the reference of the ECO's
+# equivalence. The layout change itself is the script on release 1.2's
+# routed top.
+eco-synth: eco-source part-abstract
+	$(ECO) synth
+
+# The chains and the tree stage's DEF, against which the hold buffers are
+# counted, are release 1.2's.
+eco-route: part-abstract top-route
+	$(ECO) route
+	cp -p build/tse_top/scan_chains.txt build/tse_top_eco/scan_chains.txt
+	cp -p build/tse_top/4_1_tree.def build/tse_top_eco/4_1_tree.def
+
+eco-gds: eco-route part-gds
+	$(ECO) gds
+
+eco-netlist: eco-route
+	$(ECO) netlist
+
+eco-abstract: eco-route
+	$(ECO) abstract
+
+eco-picture: eco-route
+	-$(ECO) picture
+
+# The project's checks read a folder that holds tse_part/ and tse_top/, so
+# the ECO's is one of links to the partition and the ECO top.
+eco-levels:
+	mkdir -p $(ECO_LEVELS)
+	ln -sfn ../../tse_part $(ECO_LEVELS)/tse_part
+	ln -sfn ../../tse_top_eco $(ECO_LEVELS)/tse_top
+
+eco: eco-synth eco-gds eco-netlist eco-levels
+
+# ----------------------------------------------------------------------------
+#  Project checks on the ECO top
+# ----------------------------------------------------------------------------
+# The partition's and the ECO top's layouts, the patched benches and RTL,
+# and the ECO top's sign-off report for its power
+ECO_CHECKS = CHECK_BUILD=$(ECO_LEVELS) CHECK_DIR=build/eco/checks CHECK_TB=$(ECO_SRC)/tb \
+             CHECK_TOP_DESIGN=designs/tse_top_eco.json TARGET_OUT=build/eco/targets \
+             TARGET_TOP_REPORT=build/signoff/tse_top_eco/report.json
+
+eco-checks: eco
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+eco-targets: eco
+	$(MAKE) --no-print-directory slvt-share hold-buffers flat-timing shift-ir func-ir $(ECO_CHECKS)
+
+eco-ir-budget: eco
+	$(MAKE) --no-print-directory ir-budget $(ECO_CHECKS)
+
+# ----------------------------------------------------------------------------
+#  Hand-off of the ECO top
+# ----------------------------------------------------------------------------
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(ECO_LEVELS) HANDOFF_DIR=build/handoff_eco \
+	    HANDOFF_TOP_CONFIG=flow/tse_top_eco/config.mk HANDOFF_TB=$(ECO_SRC)/tb
+
+eco-checks-targets: eco-checks eco-targets

@@ -50,8 +50,14 @@ eco-netlist: eco-route
 eco-abstract: eco-route
 	$(ECO) abstract
 
+# The whole routed top, and a close view of the new gates and the nets
+# that the stage routed again
 eco-picture: eco-route
-	-$(ECO) picture
+	$(ECO) $(CURDIR)/build/tse_top_eco/final.png
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(CURDIR)/build/tse_top_eco IMAGE=$(CURDIR)/build/tse_top_eco/halt.png \
+	    ECO_NETS="$$(sed -n 's/^nets routed again: //p' build/tse_top_eco/reports/halt_changes.txt | tr -d ,)" \
+	    $(ECO) run PNR="$(PICTURE_EXE) -no_splash -exit" TIMING= SCRIPT=eco/picture.tcl \
+	    > build/tse_top_eco/logs/picture_halt.log 2>&1 || (tail -20 build/tse_top_eco/logs/picture_halt.log; false)
 
 # The project's checks read a folder that holds tse_part/ and tse_top/, so
 # the ECO's is one of links to the partition and the ECO top.

@@ -83,8 +83,11 @@ eco-checks: eco
 eco-targets: eco
 	$(MAKE) --no-print-directory slvt-share hold-buffers flat-timing shift-ir func-ir $(ECO_CHECKS)
 
-eco-ir-budget: eco
-	$(MAKE) --no-print-directory ir-budget $(ECO_CHECKS)
+# The drops of eco-targets summed with the ECO top's sign-off power, which
+# comes after them
+eco-ir-budget:
+	scripts/ir_budget --build $(ECO_LEVELS) --results build/eco/targets \
+	    --top-report build/signoff/tse_top_eco/report.json --top-def build/tse_top_eco/final.def
 
 # ----------------------------------------------------------------------------
 #  Hand-off of the ECO top

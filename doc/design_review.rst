@@ -202,3 +202,51 @@ The table gives each finding with its failing case, severity, fix and cover.
        flat shift timing on ``part-l7-o`` and ``top-ae`` (setup +600.3 ps at
        SS, hold +9.5 ps at FF), and the scan shift simulation on the routed netlists with these times
        (``make scan-shift``), which passes.
+
+3. Halt ECO
+===========
+
+The halt of release 1.3 changes one function and no part of the
+architecture. Its plan was checked in the same way, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - An event in flight while its instrument's bias word is rewritten
+       meets the new bounds at the clip and the old bias in its total, and
+       is scored by neither.
+     - Serious
+     - The bias word is written by a model write only, which scoring must
+       be off for, and the core side executes it with its pipeline empty.
+       Every event before the write keeps the old bounds, every event after
+       scoring is enabled again the new ones (Javari-TSE Specification,
+       section 7.9).
+     - Testbench run ``test=halt`` (an instrument crossed and one uncrossed
+       by a bias write between two of their events), which passes on the
+       patched RTL and on both netlists in the trial sign-off
+       ``signoff-eco-a``.
+   * - H2
+     - The halt takes the reset's path to 0 in the score registers. Where
+       the reset gates are shared with ``sc_tag`` or the output enable, a
+       halted event would lose its tag or its valid bit too.
+     - Serious
+     - The ECO gives the halt only to gates whose every load is a score
+       register, and stops unless it finds exactly the two planned entry
+       points. The gate that also holds the tag keeps the reset.
+     - Equivalence of the ECO top with the patched RTL (``make eco-equiv``
+       and sign-off's equiv and rtl checks in ``signoff-eco-a``), and the
+       tags checked with every score in ``test=halt``.
+   * - H3
+     - Bounds crossed by one LSB are missed if the compare of the bounds is
+       unsigned or ignores bit 0.
+     - Moderate
+     - The compare is signed over all 24 bits, as before the ECO.
+     - Testbench run ``test=halt`` (0x000125 over 0x000124, and 0x000000
+       over 0xFFFFFF), and the reference model's tests.

@@ -9,7 +9,10 @@ The hand-off holds the views of the top ``tse_top`` and of the partition
 ``tse_part`` that the integration notes list (Javari-TSE Integration Notes,
 section 2). ``make handoff`` takes them from the routed levels, builds what is
 missing, and writes them into ``build/handoff/tse_part`` and
-``build/handoff/tse_top``. The files of each level are listed below.
+``build/handoff/tse_top``. ``make eco-handoff`` does the same for release
+1.3, with the halt ECO's top in place of release 1.2's, into
+``build/handoff_eco``, and runs its simulations with the patched
+testbench. The files of each level are listed below.
 
 ========================== ===================================================
 file                       content

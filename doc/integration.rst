@@ -24,6 +24,15 @@ The figures in these notes come from the layouts ``part-l7-o`` and
 ``signoff-top-f`` and from the project's checks in the same release run,
 unless another run is named.
 
+Release 1.3 changes one function of the top by an ECO on ``top-ae``: an
+instrument whose clip bounds are crossed scores 0 (section 5). The ECO top
+``eco-halt-a`` keeps every port, pin, cell placement and clock tree of
+``top-ae`` and adds two gates, and the partition is that of release 1.2.
+Its sign-off slack equals that of ``top-ae`` within 0.01 ps at every mode
+and corner (run ``signoff-eco-a``), so the figures of these notes hold for
+it too. Its hand-off views are built by ``make eco-handoff``
+(section 10).
+
 2. Ports and pins
 =================
 
@@ -187,6 +196,15 @@ scoring disabled in the sequence of the specification (Javari-TSE
 Specification, section 5.5). The frame layout, the codes and the registers
 are given in the interface document (Javari-TSE Interface, sections 4 and
 5).
+
+From release 1.3 on, the host halts an instrument by writing its bias word
+with the low clip bound above the high one, and resumes it by writing
+uncrossed bounds, each time with scoring disabled around the write
+(Javari-TSE Specification, sections 2.4 and 7.9). A halted instrument's
+events are still accepted and counted, and each returns a score of 0 with
+its tag at the usual latency. A score of 0 can also be a total that clips
+to 0, so the host must keep its own list of halted instruments if the
+strategy needs to tell the two apart.
 
 6. Test
 =======
@@ -358,7 +376,9 @@ every output              none         load it with at most 10 fF
 ==================
 
 ``make handoff`` builds the views of each level into
-``build/handoff/tse_part/`` and ``build/handoff/tse_top/``. The chip needs
+``build/handoff/tse_part/`` and ``build/handoff/tse_top/``, and ``make
+eco-handoff`` those of release 1.3, with the ECO top, into
+``build/handoff_eco/``. The chip needs
 only those of the top. The partition's views serve hierarchical timing and
 checks that descend into the block. The table lists the views.
 

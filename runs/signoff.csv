@@ -27,3 +27,18 @@ tse_top,setup_slack_ns,0
 tse_top,synth_cells,10275
 tse_top,timed_endpoints,34634
 tse_top,wire_length_um,670338
+tse_top_eco,bench_cycles_per_event,4
+tse_top_eco,bench_latency_cycles,24
+tse_top_eco,cell_area_um2,3053.26
+tse_top_eco,core_area_um2,117204
+tse_top_eco,die_area_um2,118805
+tse_top_eco,excepted_endpoints,6582
+tse_top_eco,exceptions,20
+tse_top_eco,hold_slack_ns,0.005863
+tse_top_eco,max_delays_ns,7.66667
+tse_top_eco,period_ns,0.66667
+tse_top_eco,power_mw,131.544
+tse_top_eco,setup_slack_ns,0
+tse_top_eco,synth_cells,10259
+tse_top_eco,timed_endpoints,34634
+tse_top_eco,wire_length_um,670346

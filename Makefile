@@ -86,10 +86,11 @@ $(CURDIR)/build/macros/%_typical.lib: flow/scripts/macro_views.py
 # ----------------------------------------------------------------------------
 #  Sign-off and landing checks
 # ----------------------------------------------------------------------------
-# Release 1.2 and the ECO are built first. The partition's sign-off runs
-# beside the project's checks of the ECO top, and the two tops' sign-offs,
-# which need the partition's run, side by side after it. The IR budget of
-# the ECO top reads the power of its sign-off.
+# The partition is built first. Its sign-off runs beside the build of
+# release 1.2's top and the ECO and the project's checks of the ECO top, and
+# the two tops' sign-offs, which need the partition's run, side by side after
+# it with the ECO top's hand-off. The IR budget of the ECO top reads the
+# power of its sign-off.
 ifeq ($(DESIGN_CONFIG),)
 SIGNOFF_JOBS ?= 6
 # SIGNOFF_OPTIONS=--release runs every level against the release bars
@@ -97,16 +98,20 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(1) \
           > build/signoff/$(1).log 2>&1; status=$$?; tail -3 build/signoff/$(1).log; exit $$status
 
-.PHONY: signoff check signoff-part signoff-top signoff-top-eco
+.PHONY: signoff check signoff-part signoff-top signoff-top-eco signoff-builds
 
 signoff:
 	$(MAKE) part-gds part-abstract part-netlist
+	mkdir -p build/signoff
+	$(MAKE) -j 2 signoff-part signoff-builds
+	$(MAKE) -j 3 signoff-top signoff-top-eco eco-handoff
+	$(MAKE) eco-ir-budget
+
+# One after the other, in the job beside the partition's sign-off
+signoff-builds:
 	$(MAKE) top-gds top-netlist
 	$(MAKE) eco
-	mkdir -p build/signoff
-	$(MAKE) -j 2 signoff-part eco-checks-targets
-	$(MAKE) -j 2 signoff-top signoff-top-eco
-	$(MAKE) eco-ir-budget
+	$(MAKE) eco-checks-targets
 
 signoff-part:
 	$(call SIGNOFF,tse_part)

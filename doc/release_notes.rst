@@ -83,8 +83,9 @@ The release contains release 1.2 unchanged and the ECO on it.
   their events. The ``model`` run fails when its vector file is missing.
 * Build. ``make signoff`` builds release 1.2 and the ECO and signs off the
   partition, release 1.2's top and the ECO top, with the project's checks
-  on the ECO top. ``make check`` applies the patch, tests the patched model
-  and bench, builds the ECO and proves it equal to the patched RTL.
+  and the hand-off of the ECO top. ``make check`` applies the patch, tests
+  the patched model and bench, builds the ECO and proves it equal to the
+  patched RTL.
 
 4. Figures
 ==========

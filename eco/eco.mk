@@ -35,11 +35,13 @@ eco-synth: eco-source part-abstract
 	$(ECO) synth
 
 # The chains and the tree stage's DEF, against which the hold buffers are
-# counted, are release 1.2's.
+# counted, are release 1.2's. They are copied only when they differ, since
+# checks may be reading them.
 eco-route: part-abstract top-route
 	$(ECO) route
-	cp -p build/tse_top/scan_chains.txt build/tse_top_eco/scan_chains.txt
-	cp -p build/tse_top/4_1_tree.def build/tse_top_eco/4_1_tree.def
+	for file in scan_chains.txt 4_1_tree.def; do \
+	    cmp -s build/tse_top/$$file build/tse_top_eco/$$file || cp -p build/tse_top/$$file build/tse_top_eco/$$file; \
+	done
 
 eco-gds: eco-route part-gds
 	$(ECO) gds

@@ -102,6 +102,7 @@
       "+test=workload",
       "+test=spacing",
       "+test=halt",
+      "+test=corners",
       "+test=model +vectors=build/eco/src/tests/cases/vectors.hex",
       "+test=bist",
       "+test=switch",

@@ -80,7 +80,9 @@ The release contains release 1.2 unchanged and the ECO on it.
 * Testbench. Every run of the top's bench checks the new outcome, and a new
   run ``halt`` checks crossed, one-LSB-crossed and equal bounds at full
   rate, and instruments crossed and uncrossed by a bias write between two of
-  their events. The ``model`` run fails when its vector file is missing.
+  their events. A run ``corners`` checks that a write enabling scoring is
+  refused while a refused BIST start is still open on the core side. The
+  ``model`` run fails when its vector file is missing.
 * Build. ``make signoff`` builds release 1.2 and the ECO and signs off the
   partition, release 1.2's top and the ECO top, with the project's checks
   and the hand-off of the ECO top. ``make check`` applies the patch, tests
@@ -126,7 +128,7 @@ latency                                     at most 26 cycles (goal)            
 ECO cells added, moved, nets rerouted       at most 2, 0 and 8 (the ECO's goals)  2, 0 and 7
 coverage                                    90% of lines and branches             partition 99.5% and 98.8%, top 100%
                                                                                   and 99.5%
-mutants                                     26 of 30, 14 of 20 in control logic   partition 28 and 15, top 26 and 19
+mutants                                     26 of 30, 14 of 20 in control logic   partition 28 and 15, top 27 and 19
 power at the workload                       reported, no limit                    partition 29.0 mW, top 131.5 mW
 DRC and LVS                                 no class of error beyond a stock      0 judged markers on the sampled
                                             block's                               windows, LVS clean
@@ -147,8 +149,9 @@ The ECO adds the items below.
 
 * A halted score of 0 cannot be told apart from a total that clips to 0, so
   a host that must know which instruments are halted keeps that itself.
-* The ECO top's mutant survivors are release 1.2's: 4 of 30 and 1 of 20 in
-  control logic. The new ``halt`` run added no test for them.
+* Four mutants of the ECO top survive, 3 of 30 and 1 of 20 in control
+  logic. A new run ``corners`` catches a fifth that release 1.2 left. The
+  four show at no port, and the run record gives the reason for each.
 * The ECO's equivalence check needs the stages of the patched RTL's
   synthesis. With release 1.2's, the equivalence checker found no relation
   between the registers and gave no answer.

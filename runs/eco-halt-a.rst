@@ -17,7 +17,10 @@ the testbench and the documents. The layout change is the stage
 release 1.2.
 
 The stage ran at commit 7b94ef2 with eight threads in 38 s. A second run
-wrote the same DEF byte for byte (MD5 fc44fe0f...).
+wrote the same DEF byte for byte (MD5 fc44fe0f...), and so did the
+clean-checkout run of ``make check`` at commit a4c477e, which also rebuilt
+release 1.2's ``part-l7-o`` and ``top-ae`` byte for byte (MD5 543c5bbc...
+and 3ffaaa92...).
 
 2. Plan
 =======
@@ -102,9 +105,10 @@ the new gates, setup has +138.1 ps (from the reset synchronizer to
 =========
 
 The table gives the checks of the ECO top on this layout, run between
-commits 7b94ef2 and a4c477e. The sign-off command ran in four parts, which
+commits 7b94ef2 and c784585. The sign-off command ran in four parts, which
 together are ``signoff-eco-a``: ``logic,timing,layout,decks`` (101 min),
-``function,lock`` (35 min), the figures with ``--record`` (30 min, which
+``function,lock`` (35 min, repeated in 25 min with the ``corners`` run of
+section 6), the figures with ``--record`` (30 min, which
 wrote the ECO top's rows of ``runs/signoff.csv``), and ``power,ir`` again
 (19 min), because the first part ran before the partition's sign-off report
 was in the build and counted the partitions' power as 0 (15.4 mW, where the
@@ -122,10 +126,10 @@ equiv                          3,499 registers and 50 outputs against the patche
                                RTL's synthesis
 rtl                            3,469 of 3,499 registers proved against the patched      pass
                                RTL, the 30 of ``u_score.total`` on 64 random runs
-bench, gatesim                 11 runs, the new ``halt`` run among them, on RTL and     pass
-                               both netlists
+bench, gatesim                 12 runs, the new ``halt`` and ``corners`` runs among     pass
+                               them, on RTL and both netlists
 coverage                       100% of lines, 99.5% of branches                         pass
-mutants                        26 of 30, 19 of 20 in control logic                      pass
+mutants                        27 of 30, 19 of 20 in control logic                      pass
 drc, lvs                       0 violations in 250 windows, 0 opens and shorts          pass
 IR drop                        sign-off VDD 1.15%, VSS 0.71% at 131.5 mW (limit 2.0%);  pass
                                levels summed at 1.25 times, peak VDD 2.61%, VSS 1.66%,
@@ -147,8 +151,29 @@ hand-off                       ``make eco-handoff``: 34 files, the ECO top's vie
 =======
 
 The shift IR run was repeated, because the first one failed on a DEF that
-the build wrote again, with the same content, while it ran. The mutant
-survivors are those of release 1.2 and still have no test. A halted score
-of 0 cannot be told apart from a total that clips to 0, so a host that must
-know an instrument is halted keeps that state itself. The clean-checkout
-release run of ``make signoff`` with the ECO has not been made yet.
+the build wrote again, with the same content, while it ran.
+
+Release 1.2's top left five mutants that no run caught, and they survived
+the halt's runs too. A run ``corners`` was added for them. It slows the
+core clock to 200 ns while a BIST start is refused, so that a write
+enabling scoring reaches node 0 while the core side still holds the
+exchange, and must be refused (Javari-TSE Specification, section 5.1). It
+catches the busy flag that ignores BIST starts, which raised the count from
+26 to 27 of 30. The other four show at no port, by the following reasoning,
+and have no test.
+
+* ``partial_valid`` of ``u_part1`` stuck at 1 in the score stage: the four
+  partitions share their reset, broadcast, enable and fixed pipeline, so
+  their valid bits are always equal.
+* The BIST start's ``~running`` stuck at 1: the engine starts BIST only from
+  a state that it enters while BIST is idle, so the term is always 1.
+* The lost reset of ``compare_pending`` in the weight lookup: the register
+  is loaded every cycle from reset registers, and the shortest reset lasts
+  many core cycles.
+* Lane 6's level 4 and 5 BIST compare stuck off: it only hides fail bits of
+  a faulty macro, and the fault-free models never give one.
+
+A halted score of 0 cannot be told apart from a total that clips to 0, so a
+host that must know an instrument is halted keeps that state itself. The
+clean-checkout release run of ``make signoff`` with the ECO has not been
+made yet.

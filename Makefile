@@ -87,10 +87,10 @@ $(CURDIR)/build/macros/%_typical.lib: flow/scripts/macro_views.py
 #  Sign-off and landing checks
 # ----------------------------------------------------------------------------
 # The partition is built first. Its sign-off runs beside the build of
-# release 1.2's top and the ECO and the project's checks of the ECO top, and
-# the two tops' sign-offs, which need the partition's run, side by side after
-# it with the ECO top's hand-off. The IR budget of the ECO top reads the
-# power of its sign-off.
+# release 1.2's top and the ECO, the simulations of the ECO top and its flat
+# timing, and the two tops' sign-offs, which need the partition's run, side
+# by side after it with the ECO top's hand-off and IR runs. The IR budget of
+# the ECO top reads the power of its sign-off.
 ifeq ($(DESIGN_CONFIG),)
 SIGNOFF_JOBS ?= 6
 # SIGNOFF_OPTIONS=--release runs every level against the release bars
@@ -98,20 +98,25 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(1) \
           > build/signoff/$(1).log 2>&1; status=$$?; tail -3 build/signoff/$(1).log; exit $$status
 
-.PHONY: signoff check signoff-part signoff-top signoff-top-eco signoff-builds
+.PHONY: signoff check signoff-part signoff-top signoff-top-eco signoff-builds signoff-eco-late
 
 signoff:
 	$(MAKE) part-gds part-abstract part-netlist
 	mkdir -p build/signoff
 	$(MAKE) -j 2 signoff-part signoff-builds
-	$(MAKE) -j 3 signoff-top signoff-top-eco eco-handoff
+	$(MAKE) -j 3 signoff-top signoff-top-eco signoff-eco-late
 	$(MAKE) eco-ir-budget
 
-# One after the other, in the job beside the partition's sign-off
+# Each one after the other, in the job beside the sign-offs
 signoff-builds:
 	$(MAKE) top-gds top-netlist
 	$(MAKE) eco
-	$(MAKE) eco-checks-targets
+	$(MAKE) eco-checks
+	$(MAKE) eco-targets-timing
+
+signoff-eco-late:
+	$(MAKE) eco-handoff
+	$(MAKE) eco-targets-ir
 
 signoff-part:
 	$(call SIGNOFF,tse_part)

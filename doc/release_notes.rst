@@ -159,7 +159,7 @@ The ECO adds the items below.
 6. Open items
 =============
 
-The clean-checkout run of ``make signoff SIGNOFF_OPTIONS=--release``, with
-``make eco-handoff`` after it, has not been made for release 1.3. Until it
-is, release 1.2 is the signed-off release. ``signoff/pending`` lists
+The clean-checkout run of ``make signoff SIGNOFF_OPTIONS=--release``, which
+also writes the ECO top's hand-off, has not been made for release 1.3.
+Until it is, release 1.2 is the signed-off release. ``signoff/pending`` lists
 nothing.

@@ -9,7 +9,7 @@ ECO_COPY   = rtl tb model tests doc
 ECO_LEVELS = build/eco/levels
 
 .PHONY: eco-source eco-synth eco-route eco-gds eco-netlist eco-abstract eco-picture eco-levels eco \
-        eco-checks eco-targets eco-checks-targets eco-ir-budget eco-handoff
+        eco-checks eco-targets eco-targets-timing eco-targets-ir eco-checks-targets eco-ir-budget eco-handoff
 
 # ----------------------------------------------------------------------------
 #  Patched copy of the project
@@ -82,8 +82,13 @@ ECO_CHECKS = CHECK_BUILD=$(ECO_LEVELS) CHECK_DIR=build/eco/checks CHECK_TB=$(ECO
 eco-checks: eco
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-eco-targets: eco
-	$(MAKE) --no-print-directory slvt-share hold-buffers flat-timing shift-ir func-ir $(ECO_CHECKS)
+eco-targets: eco-targets-timing eco-targets-ir
+
+eco-targets-timing: eco
+	$(MAKE) --no-print-directory slvt-share hold-buffers flat-timing $(ECO_CHECKS)
+
+eco-targets-ir: eco
+	$(MAKE) --no-print-directory shift-ir func-ir $(ECO_CHECKS)
 
 # The drops of eco-targets summed with the ECO top's sign-off power, which
 # comes after them

@@ -231,7 +231,7 @@ architecture. Its plan was checked in the same way, with the cases below.
      - Testbench run ``test=halt`` (an instrument crossed and one uncrossed
        by a bias write between two of their events), which passes on the
        patched RTL and on both netlists in the trial sign-off
-       ``signoff-eco-a``.
+       ``signoff-eco-a`` and in the release run's ``signoff-eco-b``.
    * - H2
      - The halt takes the reset's path to 0 in the score registers. Where
        the reset gates are shared with ``sc_tag`` or the output enable, a
@@ -241,7 +241,8 @@ architecture. Its plan was checked in the same way, with the cases below.
        register, and stops unless it finds exactly the two planned entry
        points. The gate that also holds the tag keeps the reset.
      - Equivalence of the ECO top with the patched RTL (``make eco-equiv``
-       and sign-off's equiv and rtl checks in ``signoff-eco-a``), and the
+       and sign-off's equiv and rtl checks in ``signoff-eco-a`` and
+       ``signoff-eco-b``), and the
        tags checked with every score in ``test=halt``.
    * - H3
      - Bounds crossed by one LSB are missed if the compare of the bounds is

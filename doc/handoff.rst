@@ -254,6 +254,15 @@ corner. The largest pessimistic differences are clock-to-output figures of
 from ``scan_en`` to ``scan_out``, 0.29 to 0.41 ps, within the 0.5 ps
 margin.
 
+In the release run of release 1.3, ``make eco-handoff`` compared the views
+of ``part-l7-o`` and of the ECO top ``eco-halt-a`` in the same way. Every
+corner of both levels gave the counts of release 1.2 above, none outside
+the margin, with the same largest differences (1.05, 0.41 and 0.56 ps for
+the partition, 1.56, 1.22 and 1.10 ps for the top). The partition's views
+are the files of release 1.2, and no entry of the ECO top's views differs
+from release 1.2's top's by more than 0.80 ps (run record "Run release-1.3:
+one clean-checkout sign-off of release 1.2 and the halt ECO").
+
 The views of release 1.1 fell short at eleven of the top's ports
 (``ev_instrument[0]``, ``ev_instrument[7]``, ``ev_tag[0]``, ``ev_tag[15]``,
 ``ev_valid``, ``ring_in_data[0]``, ``ring_in_data[7]``, ``ring_in_valid``,
@@ -317,6 +326,9 @@ tse_top    36      1,419 to 1,421   36      5 (5 and 4 x 35  every chain and con
 Every chain shifts in as many cycles as it has flops. Each of the top's chains
 holds one lockup latch, where it passes between the top's test phase and a
 partition's.
+
+In the release run of release 1.3, ``make eco-handoff`` gave the same result
+on ``part-l7-o`` and the ECO top, with the patched testbench.
 
 5. Running
 ==========

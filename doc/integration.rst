@@ -29,9 +29,12 @@ instrument whose clip bounds are crossed scores 0 (section 5). The ECO top
 ``eco-halt-a`` keeps every port, pin, cell placement and clock tree of
 ``top-ae`` and adds two gates, and the partition is that of release 1.2.
 Its sign-off slack equals that of ``top-ae`` within 0.01 ps at every mode
-and corner (run ``signoff-eco-a``), so the figures of these notes hold for
-it too. Its hand-off views are built by ``make eco-handoff``
-(section 10).
+and corner (runs ``signoff-eco-b`` and ``signoff-top-g`` of the release run
+of 1.3), so the figures of these notes hold for it too. Its hand-off views
+are built by ``make eco-handoff`` (section 10), and their timing tables
+differ from those of ``top-ae`` by at most 0.80 ps (run record "Run
+release-1.3: one clean-checkout sign-off of release 1.2 and the halt
+ECO").
 
 2. Ports and pins
 =================

@@ -22,9 +22,12 @@ The change is an ECO on release 1.2's routed top. The partition and every
 port, pin and cell placement of the top are those of release 1.2, so the
 chip's floorplan, pin order and power hookup do not change.
 
-The table identifies the release. The clean-checkout release run of 1.3 has
-not been made yet, so the figures of these notes come from trial runs on the
-same layouts, named in section 4.
+The table identifies the release. One clean-checkout run of ``make signoff
+SIGNOFF_OPTIONS=--release`` at commit bc1d5a4 built release 1.2 and the ECO,
+signed off the partition, release 1.2's top and the ECO top (SIGNOFF PASS at
+all three), and ran the project's checks and the hand-off on the ECO top
+(run record "Run release-1.3: one clean-checkout sign-off of release 1.2 and
+the halt ECO"). The figures of these notes come from that run.
 
 =============================== ==============================================
 item                            value
@@ -34,10 +37,16 @@ RTL                             release 1.2's (frozen at commit f0c507c) with
 partition layout                ``part-l7-o`` (release 1.2)
 start of the ECO                ``top-ae`` (release 1.2's routed top)
 top layout                      ``eco-halt-a``
-ECO top sign-off runs           ``signoff-eco-a``, in four parts
+release run                     commit bc1d5a4, ``make signoff
+                                SIGNOFF_OPTIONS=--release``
+sign-off runs                   ``signoff-part-i`` (partition),
+                                ``signoff-top-g`` (release 1.2's top),
+                                ``signoff-eco-b`` (ECO top)
 sign-off command version        signoff 1.6d
-run record                      "Run eco-halt-a: the halt ECO on release
-                                1.2's routed top"
+run records                     "Run release-1.3: one clean-checkout sign-off
+                                of release 1.2 and the halt ECO"; "Run
+                                eco-halt-a: the halt ECO on release 1.2's
+                                routed top"
 =============================== ==============================================
 
 2. Contents
@@ -93,10 +102,11 @@ The release contains release 1.2 unchanged and the ECO on it.
 ==========
 
 The table lists every target of the specification with the figure that the
-trial runs measured on the ECO top. The partition's figures are release
-1.2's (``signoff-part-h``). The ECO top's sign-off figures come from
-``signoff-eco-a``, and the other figures from the project's checks on
-layouts ``part-l7-o`` and ``eco-halt-a``.
+release run measured on the ECO top. The partition's sign-off figures come
+from ``signoff-part-i``, the ECO top's from ``signoff-eco-b``, and the other
+figures from the project's checks in the same run on layouts ``part-l7-o``
+and ``eco-halt-a``. Each equals the trial runs' figure on the same layouts
+(``signoff-part-h``, ``signoff-eco-a``).
 
 =========================================== ===================================== =========================================
 target                                      limit                                 figure
@@ -159,7 +169,6 @@ The ECO adds the items below.
 6. Open items
 =============
 
-The clean-checkout run of ``make signoff SIGNOFF_OPTIONS=--release``, which
-also writes the ECO top's hand-off, has not been made for release 1.3.
-Until it is, release 1.2 is the signed-off release. ``signoff/pending`` lists
-nothing.
+None. Every target of the specification and every goal of the ECO is met,
+and ``signoff/pending`` lists nothing. The weaknesses of section 5 are not
+shown by the figures of section 4.

@@ -175,5 +175,7 @@ and have no test.
 
 A halted score of 0 cannot be told apart from a total that clips to 0, so a
 host that must know an instrument is halted keeps that state itself. The
-clean-checkout release run of ``make signoff`` with the ECO has not been
-made yet.
+clean-checkout release run of ``make signoff`` at commit bc1d5a4 rebuilt
+this layout byte for byte and repeated every figure of this record (run
+record "Run release-1.3: one clean-checkout sign-off of release 1.2 and the
+halt ECO").

@@ -74,3 +74,6 @@ signoff-part-h,signoff,19.44,,11.01,,0,8464.4,e8d9f25
 signoff-top-f,signoff,0.00,,5.86,,0,3053.0,e8d9f25
 eco-halt-a,eco,0.00,0,9.12,,0,3053.3,7b94ef2
 signoff-eco-a,signoff,0.00,,5.86,,0,3053.3,c784585
+signoff-part-i,signoff,19.44,,11.01,,0,8464.4,bc1d5a4
+signoff-top-g,signoff,0.00,,5.86,,0,3053.0,bc1d5a4
+signoff-eco-b,signoff,0.00,,5.86,,0,3053.3,bc1d5a4

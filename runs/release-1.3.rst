@@ -144,8 +144,9 @@ views of the release run of 1.2.
 ``make signoff`` does not run the ECO's equivalence check of the
 equivalence checker (``make eco-equiv``) or its planted fault, nor the
 floorplan, scan-structure and route checks; those are steps of ``make
-check``, whose clean-checkout runs at commits a4c477e and c784585 passed
-all 21 steps on the same layouts, and which CI ran at commit bc1d5a4.
+check``, whose clean-checkout runs at commits a4c477e, c784585 and 81033d1
+passed all 21 steps on the same layouts (the last in 29 minutes, after this
+run), and which CI ran at commit bc1d5a4.
 Release 1.2's top had no project checks in this run: its checks and
 hand-off are those of the release run of 1.2 (run record "Run release-1.2:
 one clean-checkout sign-off of both levels"), on the same DEFs.

@@ -39,8 +39,8 @@ Feature i is ``ev_features[16i+15:16i]``. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output carries 10 fF. In shift and capture every
 port that the tester drives or strobes is held to 40% of the test period
 (2.0 ns) against test_clk0. The score port holds its value until the next
-score, and ``sc_tag`` and ``sc_score`` are meaningful only with ``sc_valid``
-high, which lasts one cycle per score.
+score or a core reset, which clears it to 0, and ``sc_tag`` and ``sc_score``
+are meaningful only with ``sc_valid`` high, which lasts one cycle per score.
 
 1.1 Scan port timing
 --------------------
@@ -73,7 +73,13 @@ launched.
 ==================
 
 All partition ports sit on the partition's south edge. Inputs are registered
-at the pins and outputs leave straight from registers. The table lists them.
+at the pins and outputs leave straight from registers. ``rst_n`` and
+``ring_rst_n`` are registered at the pins like every input, so the partition
+resets from the edge after the one at which its pin register samples a reset
+low, and takes inputs from the edge after the one at which it samples it high
+(a ring frame only after an idle cycle). A partial sum or ring byte
+registered at the edge at which the pin register samples a reset low still
+leaves. The table lists the ports.
 
 ================ ==== === ======== ================================================
 port             bits dir clock    function
@@ -214,8 +220,10 @@ request, and nothing is done, when any of the following holds:
 * operation 1, 2, 4 or 5 has N = 0,
 * operation 1 or 2 names a target that the node does not have,
 * the lane field is not a lane of the node (or a weight memory 0 to 3 at
-  target 8), nor 15 on a write,
-* operation 2 names lane (or memory) 15,
+  target 8), nor 15 on a write, target 9 excepted, whose lane field is
+  ignored,
+* operation 2 names lane (or memory) 15, target 9 excepted, whose lane field
+  is ignored,
 * N is not a multiple of the word size,
 * address + N / word size is above the target's depth,
 * operation 4 has address + N above the size of the register space
@@ -260,18 +268,22 @@ leaves ``ring_out`` 10 ring_clk cycles after the edge that sampled it at
 register) and the top adds 3 (input register, node 0 and output register).
 
 A node holds its own frame from the cycle in which the frame's first byte
-reaches the node until the cycle in which the frame's status byte leaves it.
-A frame whose first byte reaches the node in that window is lost, including
-one that arrives in the same cycle as the outgoing status byte. A frame is
-also lost when it is the node's own frame and its run ends before 5+N bytes,
-or its length byte is above 16, in which case the rest of the run is ignored.
-Each lost frame is counted once in the frame-drop counter of the node that
-lost it and never appears at that node's output. Bytes after the 5+N bytes of
-a run are ignored by the node that owns the frame and are not counted. A node
-passes on frames of other nodes byte for byte, whatever their length. The host
-therefore treats a frame that has not returned within 1,024 ring_clk cycles as
-lost. The longest frame (node 15, five node words, with every partition
-waiting for its pipeline to drain) returns within about 350 cycles.
+reaches the node until the cycle in which the frame's status byte leaves it. A
+frame whose first byte reaches the node in that window is lost, including one
+that arrives in the same cycle as the outgoing status byte; that is, a frame
+is lost when the node's input register (a partition's pin register, the top's
+input register for node 0) samples its first byte no later than the edge at
+which the node registers the held frame's status byte, and a frame sampled one
+edge later is passed or taken. A frame is also lost when it is the node's own
+frame and its run ends before 5+N bytes, or its length byte is above 16, in
+which case the rest of the run is ignored. Each lost frame is counted once in
+the frame-drop counter of the node that lost it, which saturates at 255, and
+never appears at that node's output. Bytes after the 5+N bytes of a run are
+ignored by the node that owns the frame and are not counted. A node passes on
+frames of other nodes byte for byte, whatever their length. The host therefore
+treats a frame that has not returned within 1,024 ring_clk cycles as lost. The
+longest frame (node 15, five node words, with every partition waiting for its
+pipeline to drain) returns within about 350 cycles.
 
 5. Registers
 ============
@@ -309,7 +321,6 @@ the write is refused (status bit 5) and the register keeps its value. The
 status bits of register 1 are the ring-domain views of the same busy signals.
 The top's core side is busy while a word access or BIST start is open on it
 or its BIST runs. A register read does not make it busy.
-The frame-drop counter saturates at 255.
 
 5.2 Partition registers
 -----------------------
@@ -368,21 +379,25 @@ returns the ring-domain bytes, and returns 0 in the core-domain bytes.
 pins, and each must be asserted for at least 16 ring_clk cycles (64 ns),
 alone or together, with both clocks running. The table gives how the ports
 behave around a reset, counting edges of the reset's own clock after the pin
-rises.
+falls (during the reset) or rises (after it).
 
 ===================== ====================================== ================================
 port                  during the reset                       after the pin rises
 ===================== ====================================== ================================
 ev_* (rst_n)          ignored, not counted                   edges 1 and 2 ignored, edge 3
                                                              either, edge 4 onward normal
-sc_* (rst_n)          sc_valid low, in-flight events lost    the first score is that of the
-                                                             first event accepted
+sc_* (rst_n)          what is registered at edges 1 and 2    the first score is that of the
+                      still leaves, edge 3 either,           first event accepted
+                      sc_valid low from edge 4; in-flight
+                      events lost
 ring_in (ring_rst_n)  ignored                                edges 1 and 2 ignored, edge 3
                                                              either, edge 4 onward normal,
                                                              a frame starts only after an
                                                              idle cycle
-ring_out (ring_rst_n) ring_out_valid low, held frames lost   frames that were passing are
-                                                             lost
+ring_out (ring_rst_n) what is registered at edges 1 and 2    frames that were passing are
+                      still leaves, edge 3 either,           lost
+                      ring_out_valid low from edge 4; held
+                      frames lost
 ===================== ====================================== ================================
 
 A core reset keeps the model, the ring-domain registers and ``score_en``. A
@@ -417,8 +432,8 @@ model access or BIST start at a      refused, status bit 5, nothing changes; oth
 node whose BIST runs                 affected
 BIST start between load frames       runs; that node's macros read 0 afterwards and must be
                                      loaded again; its node flops keep their words
-model access after scoring is        waits in the partition until its pipeline is empty, then
-switched off                         executes
+model access or BIST start after     waits in the partition until its pipeline is empty, then
+scoring is switched off              executes
 frame reaches a node that holds a    the arriving frame is dropped and counted in that node's
 frame                                frame-drop counter; the held frame is not disturbed
 own frame shorter than 5+N bytes,    dropped and counted by the node that owns it; nodes before

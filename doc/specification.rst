@@ -326,9 +326,9 @@ two-flop synchronizer. One exchange runs as follows:
 
 The node uses the result as soon as step 3 has taken it, while steps 4 and 5
 still run, but the ring side opens a new exchange only after the last one has
-closed. The core side executes a model access only with its ``score_en`` low
-and its pipeline empty, and waits for the pipeline to drain when ``score_en``
-is low and events are still in flight.
+closed. The core side executes a model access or BIST start only with its
+``score_en`` low and its pipeline empty, and waits for the pipeline to drain
+when ``score_en`` is low and events are still in flight.
 
 ``hs_req``, ``hs_ack``, ``hs_status`` and the state of each side are cleared
 only by the joint clear (section 6.5), never by one reset alone. The held
@@ -463,8 +463,9 @@ asserted. The table shows what each reset clears and keeps.
 reset         clears                                        keeps
 ============= ============================================= =========================================
 core          pipelines and valid bits, tag queue, event    SRAMs, level 0 to 2 node flops,
-              counters, BIST state and results, partial     handshake registers
-              and score registers, maint_busy
+              counters, BIST state and results,             handshake registers, ``partial_sum``
+              ``partial_valid`` and the score port,
+              maint_busy
 ring          ring registers, frames held in nodes, frame   SRAMs, node flops, core domain,
               drop counters, score_en (scoring off)         handshake registers
 both          all of the above and the handshake            SRAMs and node flops
@@ -476,7 +477,7 @@ sampled while the top's core logic is in reset is ignored. A ring byte
 sampled while the top's ring logic is in reset is ignored, and after a ring
 reset the top starts a frame only at a valid byte that follows a cycle with
 ``ring_in_valid`` low, so a frame whose bytes are still arriving when the
-reset ends is ignored to its end.
+reset ends is ignored to its end and not counted as a drop.
 
 6.4 A reset of one domain
 -------------------------

@@ -22,6 +22,11 @@ CELL_LIBS  = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap
         top-synth top-floorplan top-place top-cts top-route top-gds top-netlist pictures macro-views \
         check-floorplan route-check-demo
 
+# A recipe that fails takes its target with it, so that a stage which wrote
+# its database before it failed is run again, not carried on. The final
+# stages also remove the DEF that they wrote, which the checks read.
+.DELETE_ON_ERROR:
+
 # ----------------------------------------------------------------------------
 #  Levels
 # ----------------------------------------------------------------------------
@@ -208,7 +213,7 @@ $(RESULTS_DIR)/5_3_fill.odb: $(RESULTS_DIR)/4_cts.odb flow/scripts/route.tcl flo
 ifeq ($(ECO_START),)
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/5_3_fill.odb flow/scripts/eco.tcl flow/scripts/test_clocks.tcl $(MODE_SDC_FILES)
 	$(MODE_TIMING) $(PNR) $(SCRIPTS_DIR)/eco.tcl > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
-	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
+	    || (rm -f $(RESULTS_DIR)/final.def; tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
 	cat $(RESULTS_DIR)/reports/final_wns.txt
 
 # A functional ECO starts from another level's routed database instead
@@ -216,7 +221,7 @@ else
 $(RESULTS_DIR)/final.odb: $(ECO_START) $(ECO_SCRIPT) $(MODE_SDC_FILES)
 	mkdir -p $(RESULTS_DIR)/logs
 	$(MODE_TIMING) $(PNR) $(ECO_SCRIPT) > $(RESULTS_DIR)/logs/6_eco.log 2>&1 \
-	    || (tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
+	    || (rm -f $(RESULTS_DIR)/final.def; tail -30 $(RESULTS_DIR)/logs/6_eco.log; false)
 	cat $(RESULTS_DIR)/reports/final_wns.txt
 endif
 

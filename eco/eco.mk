@@ -9,7 +9,8 @@ ECO_COPY   = rtl tb model tests doc
 ECO_LEVELS = build/eco/levels
 
 .PHONY: eco-source eco-synth eco-route eco-gds eco-netlist eco-abstract eco-picture eco-levels eco \
-        eco-checks eco-targets eco-targets-timing eco-targets-ir eco-checks-targets eco-ir-budget eco-handoff
+        eco-checks eco-targets eco-targets-timing eco-targets-ir eco-checks-targets eco-ir-budget eco-handoff \
+        eco-route-check eco-route-check-demo
 
 # ----------------------------------------------------------------------------
 #  Patched copy of the project
@@ -42,6 +43,36 @@ eco-route: part-abstract top-route
 	for file in scan_chains.txt 4_1_tree.def; do \
 	    cmp -s build/tse_top/$$file build/tse_top_eco/$$file || cp -p build/tse_top/$$file build/tse_top_eco/$$file; \
 	done
+
+# The routed ECO top against the ECO stage's own reports: every net routed,
+# no overflow or violation left by its incremental routes, slack met or
+# pending
+ECO_ROUTE_CHECK = python3 flow/scripts/check_route.py tse_top_eco $(1) signoff/pending \
+                  --route-log logs/6_eco.log --congestion reports/halt_congestion.rpt
+
+eco-route-check: eco-route
+	$(call ECO_ROUTE_CHECK,build/tse_top_eco)
+
+# The check must fail on copies of the ECO top's results with one net that
+# the stage routed again left without wires, and with negative hold slack.
+ECO_ROUTE_DEMO = build/check/eco_route_demo
+
+eco-route-check-demo: eco-route
+	rm -rf $(ECO_ROUTE_DEMO) && mkdir -p $(ECO_ROUTE_DEMO)/open $(ECO_ROUTE_DEMO)/hold
+	for demo in open hold; do \
+	    cp -r build/tse_top_eco/logs build/tse_top_eco/reports $(ECO_ROUTE_DEMO)/$$demo/ || exit 1; \
+	done
+	perl -0pe 's/(\n\s*- u_score\.halt_reset \(.*?)\+ ROUTED.*?;/$$1;/s' build/tse_top_eco/final.def \
+	    > $(ECO_ROUTE_DEMO)/open/final.def
+	! $(call ECO_ROUTE_CHECK,$(ECO_ROUTE_DEMO)/open) > $(ECO_ROUTE_DEMO)/open.log 2>&1
+	cat $(ECO_ROUTE_DEMO)/open.log
+	grep -q "1 nets have no wires, first u_score.halt_reset$$" $(ECO_ROUTE_DEMO)/open.log
+	ln -s $(CURDIR)/build/tse_top_eco/final.def $(ECO_ROUTE_DEMO)/hold/final.def
+	sed -E 's/^(worst slack min) .*/\1 -1.00/' build/tse_top_eco/reports/final_wns.txt \
+	    > $(ECO_ROUTE_DEMO)/hold/reports/final_wns.txt
+	! $(call ECO_ROUTE_CHECK,$(ECO_ROUTE_DEMO)/hold) > $(ECO_ROUTE_DEMO)/hold.log 2>&1
+	cat $(ECO_ROUTE_DEMO)/hold.log
+	grep -q "hold slack -1.00 ps, not listed as pending" $(ECO_ROUTE_DEMO)/hold.log
 
 eco-gds: eco-route part-gds
 	$(ECO) gds

@@ -285,7 +285,8 @@ foreach net $touched {
 }
 puts $log "nets routed again: [join [lmap net $touched {$net getName}] {, }]"
 close $log
-global_route -end_incremental -congestion_report_file $reports/halt_congestion.rpt
+# The congestion table goes to the log for the route check.
+global_route -end_incremental -verbose -congestion_report_file $reports/halt_congestion.rpt
 
 detailed_route \
     -output_drc $reports/halt_drc.rpt \
@@ -293,12 +294,13 @@ detailed_route \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
 
-save_stage final
-
-# The router's report lists every violation that it left.
+# The router's report lists every violation that it left. A stage that
+# fails here writes no database.
 if {![file exists $reports/halt_drc.rpt] || [file size $reports/halt_drc.rpt] > 0} {
     error "halt: the router left violations, see $reports/halt_drc.rpt"
 }
+
+save_stage final
 
 # ----------------------------------------------------------------------------
 #  Timing after the change

@@ -100,15 +100,19 @@ step floorplan-check make check-floorplan
 # ----------------------------------------------------------------------------
 step part-route-check python3 flow/scripts/check_route.py tse_part build/tse_part signoff/pending
 step top-route-check python3 flow/scripts/check_route.py tse_top build/tse_top signoff/pending
+step eco-route-check make eco-route-check
 step route-check-demo make route-check-demo
+step eco-route-check-demo make eco-route-check-demo
 
 # ----------------------------------------------------------------------------
-#  Constraints on the placed layouts
+#  Constraints on the placed layouts, and on the ECO top's routed one
 # ----------------------------------------------------------------------------
 step part-early signoff_step "$LOG_DIR/part-early" signoff/tse_part.toml \
     --early build/tse_part/3_place.def --out build/signoff/ci-part-early
 step top-early signoff_step "$LOG_DIR/top-early" signoff/tse_top.toml \
     --early build/tse_top/3_place.def --out build/signoff/ci-top-early
+step eco-early signoff_step "$LOG_DIR/eco-early" signoff/tse_top_eco.toml \
+    --early build/tse_top_eco/final.def --out build/signoff/ci-eco-early
 
 # ----------------------------------------------------------------------------
 #  Routed netlists against the RTL

@@ -2,7 +2,7 @@
 # ============================================================================
 #  check_route.py   Routed level against its own reports
 # ============================================================================
-"""Usage: check_route.py LEVEL RESULTS_DIR PENDING
+"""Routed level against its own reports.
 
 Reads the level's routed DEF, the route log and the final slack report that
 the flow wrote, and fails on a net with two or more pins and no wires, on
@@ -10,8 +10,14 @@ overflow left by the global route that detailed routing starts from (a row
 LEVEL:overflow lists it), on a violation left by the router, or on negative
 setup or hold slack that the pending list does not name (a row LEVEL:slack
 or LEVEL:slack:ITEM).
+
+A level made by an ECO stage on another level's routed database has no
+route log of its own: --route-log and --congestion then name the ECO
+stage's log, whose incremental global and detailed routes are judged, and
+its global route's congestion report.
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -73,9 +79,17 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__)
-    level, results, pending = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level")
+    parser.add_argument("results", type=Path, help="the level's results folder")
+    parser.add_argument("pending", help="the pending list")
+    parser.add_argument("--route-log", default="logs/5_route.log",
+                        help="log of the global and detailed route, in the results folder")
+    parser.add_argument("--congestion", default="reports/congestion.rpt",
+                        help="congestion markers of that global route, in the results folder")
+    options = parser.parse_args()
+    level, results, pending = options.level, options.results, options.pending
+    route_log = results / options.route_log
     failures = []
 
     missing = unrouted_nets(results / "final.def")
@@ -83,19 +97,18 @@ def main():
         failures.append(f"{len(missing)} nets have no wires, first {' '.join(missing[:5])}")
 
     keys = pending_keys(pending)
-    table, markers = global_route_overflow(results / "logs" / "5_route.log",
-                                           results / "reports" / "congestion.rpt")
+    table, markers = global_route_overflow(route_log, results / options.congestion)
     print(f"{level}: global route overflow {table + markers} ({table} in the table, {markers} markers)")
     if table + markers and f"{level}:overflow" not in keys:
         failures.append(f"global route overflow {table + markers}, not listed as pending")
 
     # The ECO stage routes again only where it repaired, and then its count
     # is the last word.
-    violations = router_violations(results / "logs" / "5_route.log")
+    violations = router_violations(route_log)
     eco_log = results / "logs" / "6_eco.log"
     if not eco_log.exists():
         raise ValueError(f"{eco_log}: missing")
-    if "Number of violations" in eco_log.read_text():
+    if eco_log != route_log and "Number of violations" in eco_log.read_text():
         violations = router_violations(eco_log)
     if violations:
         failures.append(f"the router left {violations} violations")

@@ -100,6 +100,7 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=spacing",
       "+test=model",
       "+test=bist",

@@ -697,6 +697,59 @@ module tse_top_tb;
         write_range(NODE_ALL, TARGET_LEAF, LANE_ALL, t * 64 + i * 16 + t * 4, random_words(TARGET_LEAF, 4));
   endtask
 
+  // One write frame for each partition, sent back to back from the last
+  // partition to the first. Each frame passes the partitions before its own
+  // while they hold nothing, the four execute side by side, and the frames
+  // return in the order sent.
+  task automatic write_partitions(logic [3:0] target, logic [3:0] lane, int address,
+                                  word_queue_t words[PARTITIONS]);
+    byte_queue_t frames[PARTITIONS];
+    if (receive_lengths.size() > 0) begin
+      fail($sformatf("%0d stray frames at the ring output", receive_lengths.size()));
+      flush_received();
+    end
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      frames[p] = make_frame(4'(p + 1), OP_WRITE, target, lane, 8'(address),
+                             words_to_bytes(words[p], word_bytes(target)));
+      ring_send(frames[p]);
+    end
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      byte_queue_t reply;
+      bit          received;
+      bit          same;
+      ring_receive(reply, received, ring_timeout);
+      same = received && reply.size() == frames[p].size() && reply[reply.size() - 1] === done_bits(4'(p + 1));
+      for (int i = 0; same && i < reply.size() - 1; i++)
+        same = reply[i] === frames[p][i];
+      if (same)
+        apply_write(4'(p + 1), target, lane, address, words[p]);
+      else
+        fail($sformatf("reply %s to frame %s", received ? hex_frame(reply) : "none", hex_frame(frames[p])));
+    end
+  endtask
+
+  // Every node word and leaf of every lane of every partition, each its own
+  // random word
+  task automatic load_complete();
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k <= int'(TARGET_LEAF); k++) begin
+        word_queue_t model[PARTITIONS];
+        int          depth;
+        int          per_frame;
+        depth     = target_depth(4'(k));
+        per_frame = 16 / word_bytes(4'(k));
+        for (int p = 0; p < PARTITIONS; p++)
+          model[p] = random_words(4'(k), depth);
+        for (int i = 0; i < depth; i += per_frame) begin
+          word_queue_t chunk[PARTITIONS];
+          for (int p = 0; p < PARTITIONS; p++)
+            for (int j = i; j < i + per_frame && j < depth; j++)
+              chunk[p].push_back(model[p][j]);
+          write_partitions(4'(k), 4'(l), i, chunk);
+        end
+      end
+  endtask
+
   task automatic load_sram_sample();
     write_range(NODE_ALL, 4'd3, LANE_ALL, 0, random_words(4'd3, 15));
     for (int t = 0; t < 4; t++)
@@ -835,17 +888,38 @@ module tse_top_tb;
     check_words(4'd3, 4'd5, 4'd2, 120, 5);
     set_scoring(1, done_bits(4'd0));
     first_issue = cycle;
+    full_rate_events(events, "workload end");
+    if (scores_seen > 1)
+      $display("FIGURE cycles_per_event %0.2f", real'(last_score_cycle - first_score_cycle) / real'(scores_seen - 1));
+    $display("FIGURE latency_cycles %0d", measured_latency);
+  endtask
+
+  // The activity run of the peak power: the workload run with a complete
+  // random model, each lane's own words in every node and leaf memory
+  task automatic test_peak();
+    int events;
+    if (!$value$plusargs("events=%d", events))
+      events = 1000;
+    run_bist_all();
+    load_complete();
+    load_instruments(6);
+    check_words(4'd3, 4'd5, 4'd2, 120, 5);
+    check_words(4'd4, TARGET_LEAF, 4'd6, 252, 4);
+    set_scoring(1, done_bits(4'd0));
+    full_rate_events(events, "peak end");
+  endtask
+
+  // Events at full rate, one every 4 cycles, with random features of which
+  // 8% are missing; every score and the counters are checked
+  task automatic full_rate_events(int events, string where);
     repeat (events) begin
       issue(random_features(8), pick_instrument());
       idle(3);
     end
     idle(LATENCY + 8);
-    check_counters("workload end");
+    check_counters(where);
     if (scores_seen != events)
       fail($sformatf("%0d scores for %0d events", scores_seen, events));
-    if (scores_seen > 1)
-      $display("FIGURE cycles_per_event %0.2f", real'(last_score_cycle - first_score_cycle) / real'(scores_seen - 1));
-    $display("FIGURE latency_cycles %0d", measured_latency);
   endtask
 
   task automatic test_spacing();
@@ -1739,6 +1813,7 @@ module tse_top_tb;
     power_on();
     case (test_name)
       "workload":   test_workload();
+      "peak":       test_peak();
       "spacing":    test_spacing();
       "model":      test_model();
       "bist":       test_bist();

@@ -10,7 +10,7 @@ ECO_LEVELS = build/eco/levels
 
 .PHONY: eco-source eco-synth eco-route eco-gds eco-netlist eco-abstract eco-picture eco-levels eco \
         eco-checks eco-targets eco-targets-timing eco-targets-ir eco-checks-targets eco-ir-budget eco-handoff \
-        eco-route-check eco-route-check-demo
+        eco-route-check eco-route-check-demo eco-ir-groups
 
 # ----------------------------------------------------------------------------
 #  Patched copy of the project
@@ -126,6 +126,10 @@ eco-targets-ir: eco
 eco-ir-budget:
 	scripts/ir_budget --build $(ECO_LEVELS) --results build/eco/targets \
 	    --top-report build/signoff/tse_top_eco/report.json --top-def build/tse_top_eco/final.def
+
+# The ECO top's power and the partition's drop by current group
+eco-ir-groups:
+	$(MAKE) --no-print-directory ir-groups $(ECO_CHECKS)
 
 # ----------------------------------------------------------------------------
 #  Hand-off of the ECO top

@@ -14,7 +14,7 @@ LEVEL_DEFS        := $(CHECK_BUILD)/tse_part/final.def $(CHECK_BUILD)/tse_top/fi
 SHIFT_ACTIVITY    := $(CHECK_DIR)/scan_shift/tse_top/shift_activity.saif
 WORKLOAD_ACTIVITY := $(TARGET_OUT)/workload/tse_top/workload_activity.saif
 
-.PHONY: targets flat-timing slvt-share hold-buffers shift-ir func-ir ir-budget targets-demo
+.PHONY: targets flat-timing slvt-share hold-buffers shift-ir func-ir ir-budget ir-groups targets-demo
 
 targets: slvt-share hold-buffers flat-timing shift-ir func-ir ir-budget
 
@@ -38,6 +38,13 @@ func-ir: $(LEVEL_DEFS) $(WORKLOAD_ACTIVITY)
 
 ir-budget: shift-ir func-ir
 	scripts/ir_budget --build $(CHECK_BUILD) --results $(TARGET_OUT) --top-report $(TARGET_TOP_REPORT)
+
+# Power and the partition's drop by current group, at the peak and at the
+# sign-off's workload power; it reads func-ir's results and both levels'
+# sign-off reports, and is not one of the targets' checks
+ir-groups:
+	scripts/ir_groups --build $(CHECK_BUILD) --results $(TARGET_OUT) --top-report $(TARGET_TOP_REPORT) \
+	    --out $(TARGET_OUT)/ir_groups
 
 # ----------------------------------------------------------------------------
 #  Activity

@@ -100,7 +100,6 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=peak",
       "+test=spacing",
       "+test=halt",
       "+test=corners",

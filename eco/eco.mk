@@ -10,7 +10,7 @@ ECO_LEVELS = build/eco/levels
 
 .PHONY: eco-source eco-synth eco-route eco-gds eco-netlist eco-abstract eco-picture eco-levels eco \
         eco-checks eco-targets eco-targets-timing eco-targets-ir eco-checks-targets eco-ir-budget eco-handoff \
-        eco-route-check eco-route-check-demo eco-ir-groups
+        eco-route-check eco-route-check-demo eco-ir-groups eco-peak-bench bench-run-demo
 
 # ----------------------------------------------------------------------------
 #  Patched copy of the project
@@ -25,6 +25,18 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) $(shell find $(ECO_COPY) -type f)
 	touch $@
 
 eco-source: $(ECO_SRC)/.patched
+
+# The peak run of the patched bench on the patched RTL, which the ECO top's
+# sign-off run list, at its bar of twelve runs, cannot hold; and the run
+# check failing on a run that the bench does not know
+eco-peak-bench: eco-source
+	scripts/bench_run --design designs/tse_top_eco.json --work build/check/eco_peak_bench +test=peak
+
+bench-run-demo: eco-source
+	! scripts/bench_run --design designs/tse_top_eco.json --work build/check/bench_run_demo +test=nosuch \
+	    > build/check/bench_run_demo.log 2>&1
+	cat build/check/bench_run_demo.log
+	grep -q "BENCH FAIL" build/check/bench_run_demo.log
 
 # ----------------------------------------------------------------------------
 #  Stages

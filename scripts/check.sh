@@ -46,6 +46,8 @@ signoff_step() {
 step model-tests python3 -m pytest model -q
 step eco-source make eco-source
 step eco-model-tests python3 -m pytest build/eco/src/model -q
+step eco-peak-bench make eco-peak-bench
+step bench-run-demo make bench-run-demo
 
 # ----------------------------------------------------------------------------
 #  Design, lock, testbench, coverage and mutants

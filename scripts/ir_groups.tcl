@@ -174,16 +174,20 @@ flush $results
 #  Grid by group
 # ----------------------------------------------------------------------------
 # Each solve sets every instance to its power in the set if it belongs to
-# the group, else to none, less its own power.
+# the group, else to none, less its own power. Only settings that change
+# from the solve before are made again.
 if {$::env(SOLVE) ne ""} {
+    set applied [dict create]
     foreach basis {peak workload} {
         foreach group [concat all $groups] {
             if {$group ne "all" && [dict get $counts $group] == 0} continue
             dict for {name watts} [set $basis] {
                 set wanted [expr {($group eq "all" || [dict get $member $name] eq $group) ? $watts : 0.0}]
-                if {[dict get $own $name] != 0.0 || [dict get $peak $name] != 0.0 ||
-                    [dict get $workload $name] != 0.0} {
-                    set_pdnsim_inst_power -inst $name -power [expr {$wanted - [dict get $own $name]}]
+                set extra [expr {$wanted - [dict get $own $name]}]
+                set before [expr {[dict exists $applied $name] ? [dict get $applied $name] : 0.0}]
+                if {$extra != $before} {
+                    set_pdnsim_inst_power -inst $name -power $extra
+                    dict set applied $name $extra
                 }
             }
             foreach net {VDD VSS} {

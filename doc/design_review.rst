@@ -19,7 +19,8 @@ the requirements added the cases S1 to S3.
 The "covered by" column names the testbench run, script or flow run that
 shows each fix, with its result on the layouts that passed sign-off:
 ``part-l7-o`` for the partition and ``top-ae`` for the top of release 1.2,
-judged in the sign-off runs ``signoff-part-h`` and ``signoff-top-f``. A testbench run
+judged in the sign-off runs ``signoff-part-h`` and ``signoff-top-f``, unless
+another run is named. A testbench run
 named there passes in the bench check of those runs on the RTL and in their
 gate-level check on the synthesized and final netlists. No finding is open.
 
@@ -145,14 +146,15 @@ The table gives each finding with its failing case, severity, fix and cover.
        flops sit behind clock gates, and the limit is split as 2.0% for the
        top and 0.4% for each partition.
      - Sign-off power and IR at both levels at the workload's power, met in
-       ``signoff-part-h`` and ``signoff-top-f``, and the IR budget of
-       ``make targets`` on ``part-l7-o`` and ``top-ae``, which sums both
-       levels at 1.25 times the peak and the shift power from simulated
-       activity: 2.61% (VDD) and 1.66% (VSS) at the simulated peak, which
-       the target is judged on, 2.86% and 1.92% from sign-off's drops
-       scaled to the peak power, and 0.76% and 0.46% in shift, against 3%.
-       The figures are estimates, because they rest on the specification's
-       SRAM power and the SRAMs' typical-only views.
+       ``signoff-part-j`` and ``signoff-eco-c``, and the IR budget of
+       ``make eco-targets`` on ``part-l7-o`` and the ECO top in the release
+       run of 1.4, which sums both levels at 1.25 times the peak and the
+       shift power from simulated activity: 2.77% (VDD) and 1.75% (VSS) at
+       the simulated peak of events scored with a complete random model,
+       which the target is judged on, 3.04% and 2.04% from sign-off's drops
+       scaled to the peak power, not judged, and 0.76% and 0.46% in shift,
+       against 3%. The figures are estimates, because they rest on the
+       specification's SRAM power and the SRAMs' typical-only views.
    * - R11
      - A partition chain of 1,500 flops plus a top segment of 99 gives 1,599
        against the limit of 1,600.

@@ -36,6 +36,12 @@ differ from those of ``top-ae`` by at most 0.80 ps (run record "Run
 release-1.3: one clean-checkout sign-off of release 1.2 and the halt
 ECO").
 
+Release 1.4 changes no layout. Its release run takes the peak power from
+events scored with a complete random model, and the peak power, supply
+current and IR figures of section 7 come from that run on the ECO top
+(run record "Run release-1.4: one clean-checkout sign-off with the peak
+activity of a complete model").
+
 2. Ports and pins
 =================
 
@@ -293,19 +299,20 @@ copy's own pattern.
 7.2 Supply current
 ------------------
 
-The peak power of one copy is 208.0 mW at the typical corner, with events
-at full rate (one every 4 cycles, random features). It is taken from the
-testbench's workload run simulated on the final netlists of both levels,
-over its 1,000 events, and includes the four partitions at 46.3 mW each
-(Javari-TSE Specification, section 10.5). The sign-off's own power, 131.5 mW,
-averages the whole workload run, most of which is BIST and model loading,
-and is not the peak. The table gives the current of one copy at 0.7 V.
+The peak power of one copy is 220.9 mW at the typical corner, with events
+at full rate (one every 4 cycles, random features) scored with a complete
+random model. It is taken from the testbench's peak run simulated on the
+final netlists of both levels, over its 1,000 events, and includes the four
+partitions at 49.6 mW each (Javari-TSE Specification, section 10.5). The
+sign-off's own power, 131.5 mW, averages the whole workload run, most of
+which is BIST and model loading, and is not the peak. The table gives the
+current of one copy at 0.7 V.
 
 ================================== ========== ========= ============
 basis                              power (mW) current   per VDD bump
 ================================== ========== ========= ============
-peak with events at full rate      208.0      297.2 mA  14.9 mA
-1.25 x peak                        260.0      371.4 mA  18.6 mA
+peak with events at full rate      220.9      315.6 mA  15.8 mA
+1.25 x peak                        276.2      394.5 mA  19.7 mA
 sign-off workload power            131.5      187.9 mA  9.4 mA
 shift with random data             64.9       92.7 mA   4.6 mA
 1.25 x shift                       81.1       115.9 mA  5.8 mA
@@ -328,13 +335,13 @@ the 3% is left to the chip.
 ==== ============== ============== ============== =============== ===============
 rail top            partition      sum            at 1.25 x       left to chip
 ==== ============== ============== ============== =============== ===============
-VDD  1.79% 12.5 mV  0.30% 2.1 mV   2.09% 14.6 mV  2.61% 18.3 mV   0.39% 2.7 mV
-VSS  1.04% 7.3 mV   0.29% 2.0 mV   1.33% 9.3 mV   1.66% 11.6 mV   1.34% 9.4 mV
+VDD  1.92% 13.4 mV  0.30% 2.1 mV   2.21% 15.5 mV  2.77% 19.4 mV   0.23% 1.6 mV
+VSS  1.11% 7.8 mV   0.29% 2.0 mV   1.40% 9.8 mV   1.75% 12.3 mV   1.25% 8.7 mV
 ==== ============== ============== ============== =============== ===============
 
-The figures come from the IR checks of the release 1.2 run on layouts
-``part-l7-o`` and ``top-ae`` (Javari-TSE Specification, section 10.4). The
-sum is an upper bound, because the two worst points need not lie on one
+The figures come from the IR checks of the release 1.4 run on layouts
+``part-l7-o`` and ``eco-halt-a`` (Javari-TSE Specification, section 10.4).
+The sum is an upper bound, because the two worst points need not lie on one
 path. The drop is linear in current, so the chip's own share must hold at
 the same 1.25 times the peak.
 

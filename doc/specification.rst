@@ -987,45 +987,50 @@ its own.
 
 A partition cell sees the drop of its own grid and that of the top, so the
 3% limit applies to their sum. The table gives each level's worst static
-drop at the typical corner on the layouts of release 1.2, ``part-l7-o``
-and ``top-ae``, their sum, and the sum at 1.25 times the power. The simulated
-rows come from the IR checks of ``make targets`` (``func-ir`` and
-``shift-ir``) in the release run of commit e8d9f25, which feed each level
-as the sign-off does: the partition at its M6 supply pins, the top at the
-points of each net's M9 straps under its bumps. The scaled rows take the
-drops of the sign-off runs ``signoff-part-h`` and ``signoff-top-f`` at the
-workload's power and multiply each level's by its peak over workload
-power, 1.596 for the partition and 1.581 for the top. A sum is an upper
-bound, because the two worst points need not lie on one path.
+drop at the typical corner on the layouts of release 1.3, ``part-l7-o`` and
+the ECO top ``eco-halt-a``, their sum, and the sum at 1.25 times the power.
+The simulated rows come from the IR checks of the ECO top (``func-ir`` and
+``shift-ir`` of ``make eco-targets``) in the release run of commit
+75dae67, which feed each level as the sign-off does: the partition at its
+M6 supply pins, the top at the points of each net's M9 straps under its
+bumps. The scaled rows take the drops of the sign-off runs
+``signoff-part-j`` and ``signoff-eco-c`` at the workload's power and
+multiply each level's by its peak over workload power, 1.707 for the
+partition and 1.680 for the top. A sum is an upper bound, because the
+two worst points need not lie on one path. The ECO top has release 1.2's
+grid and placement with two gates added, and release 1.2's top ``top-ae``
+was not analysed with this activity.
 
 ===== =============== ==== =========== ===== ===== =========== ==========
 power basis           rail partition % top % sum % sum x1.25 % result
 ===== =============== ==== =========== ===== ===== =========== ==========
-peak  simulated       VDD  0.298       1.793 2.091 2.61        met
-peak  simulated       VSS  0.289       1.039 1.328 1.66        met
-peak  sign-off scaled VDD  0.460       1.826 2.286 2.86        not judged
-peak  sign-off scaled VSS  0.417       1.117 1.533 1.92        not judged
+peak  simulated       VDD  0.299       1.916 2.215 2.77        met
+peak  simulated       VSS  0.291       1.110 1.401 1.75        met
+peak  sign-off scaled VDD  0.492       1.939 2.431 3.04        not judged
+peak  sign-off scaled VSS  0.445       1.186 1.632 2.04        not judged
 shift simulated       VDD  0.047       0.560 0.607 0.76        met
 shift simulated       VSS  0.043       0.326 0.370 0.46        met
 ===== =============== ==== =========== ===== ===== =========== ==========
 
-The target is judged on the simulated peak, 2.61% on VDD and 1.66% on VSS,
-and is met. The scaled figure would meet it as well, at 2.86% on VDD, but
-it describes currents that the block cannot draw. It raises the clock
-trees' and the SRAMs' currents with the events, which neither follows,
-while the partition's worst drop is almost all clock current (section
-10.6). ``ir-budget`` computes both figures and prints where each level's
-worst drop lies. It fails where a simulated sum exceeds 3% at 1.25 times,
-or where a level's simulated peak drop falls below its sign-off drop at the
-workload's power, since the event window would then miss currents of the
-workload run.
+The target is judged on the simulated peak, 2.77% on VDD and 1.75% on
+VSS, and is met, with 0.23% of the VDD supply left to the chip. The
+scaled figure would miss it, at 3.04% on VDD, but it describes currents
+that the block cannot draw. It raises the clock trees' and the SRAMs'
+currents with the events, which neither follows, while the partition's worst
+drop is almost all clock current (section 10.6). ``ir-budget`` computes both
+figures and prints where each level's worst drop lies. It fails where a
+simulated sum exceeds 3% at 1.25 times, or where a level's simulated peak
+drop falls below its sign-off drop at the workload's power, since the event
+window would then miss currents of the workload run.
 
-On the earlier layouts ``part-l7-l`` and ``top-n`` the peak VDD sum was
-3.56% at 1.25 times, over the limit, with the top's grid at 2.54%. The top's
-M8 and M9 mesh then had one 1.6 um strap of each net every 10 um; it now has
-one of 1.48 um every 5 um (run record "Runs part-l7-m to top-y: port hold, global-route overflow and IR"). The worst points of the top
-lie at the partitions' pins near the middle of the die, and those of the
-partition at SRAM clock buffers.
+On the earlier layouts ``part-l7-l`` and ``top-n``, with the events of the
+workload run as the peak window, the peak VDD sum was 3.56% at 1.25 times,
+over the limit, with the top's grid at 2.54%. The top's M8 and M9 mesh then
+had one 1.6 um strap of each net every 10 um; it now has one of 1.48 um
+every 5 um (run record "Runs part-l7-m to top-y: port hold, global-route
+overflow and IR"). The worst points of the top lie at the partitions' pins
+near the middle of the die, and those of the partition at SRAM clock
+buffers.
 
 The power behind each figure is given in the next table, at the typical
 corner.
@@ -1033,12 +1038,12 @@ corner.
 ======== ============= ========= ==========
 level    workload (mW) peak (mW) shift (mW)
 ======== ============= ========= ==========
-tse_part 29.04         46.35     14.42
-tse_top  131.54        208.01    64.89
+tse_part 29.04         49.56     14.42
+tse_top  131.54        220.93    64.89
 ======== ============= ========= ==========
 
-The workload figures are the sign-off's (runs ``signoff-part-h`` and
-``signoff-top-f``). The top's figures include its four partition instances.
+The workload figures are the sign-off's (runs ``signoff-part-j`` and
+``signoff-eco-c``). The top's figures include its four partition instances.
 
 10.5 Activity
 -------------
@@ -1047,15 +1052,24 @@ The sign-off's power and IR checks take the activity of the testbench's
 ``workload`` run (``test=workload,part=0`` for the partition,
 ``test=workload`` for the top) and average it over the whole run. Events at
 full rate fill 4,000 of its roughly 121,000 core cycles, and the rest is BIST
-and model loading, so the workload power is not the peak. The peak is taken
-from the top's workload run simulated on the final netlists of both levels
-together, with the activity of every net recorded over the events (1,000
-events, one every 4 cycles, with random features of which 8% are missing).
+and model loading, so the workload power is not the peak. That run also
+loads only a part of a model after BIST, which leaves the other words at 0:
+levels 0 to 4, no level 5 word and a quarter of the leaves, so that its
+events read word 0 at every level 5 node and 0 from about three leaf reads
+in four.
+
+The peak is taken from the top's ``peak`` run. It runs BIST, then writes a
+complete random model, every node word of levels 0 to 5 and every leaf of
+every lane of every partition, each its own random word, and six
+instruments with random weights and clip bounds, and then sends the
+workload run's 1,000 events, one every 4 cycles, with random features of
+which 8% are missing. The run is simulated on the final netlists of both
+levels together, with the activity of every net recorded over the events.
 The window opens 32 core cycles after the first event, when the pipeline is
-full, and closes at the last, 3,964 core cycles from 77.44 to 80.08 us. The
-partition takes the activity of its busiest instance by net toggles
-(``u_part0``), and the top counts every instance at the partition's peak.
-SRAMs draw the full-rate figures of section 10.1, as at sign-off.
+full, and closes at the last, 3,964 core cycles from 566.82 to 569.46
+us. The partition takes the activity of its busiest instance by net toggles
+(``u_part1``), and the top counts every instance at the partition's
+peak. SRAMs draw the full-rate figures of section 10.1, as at sign-off.
 
 For shift power the scan shift check runs the top's final netlists a second
 time and records the activity of every net over 1,000 shift cycles (5.0 us),
@@ -1068,104 +1082,87 @@ chip enables stay low.
 In both activity runs the SRAM models hold their read data at a random
 value, where they would make it unknown after an idle cycle, because an
 unknown net counts no toggles. Nets that stay unknown through the whole
-window are taken as static. In the peak window these are 1.47% of the
-partition's nets: the outputs of 224 maintenance read-data registers that
-the run never loads, and the logic behind them.
+window are taken as static. In the peak window these are 1.39% of
+the partition's nets and 0.13% of the top's.
 
 10.6 Scaled sign-off drop
 -------------------------
 
-The scaled figure of section 10.4 holds only if every current of a level
-rises from the workload to the peak by the level's power ratio. The next
-table gives each level's power by group at the typical corner: the
-sign-off's at the workload's activity (``signoff-part-f`` and
-``signoff-top-e``), the same times the power ratio, and the peak window's
-(``func-ir`` in the release run), on ``part-l7-n`` and ``top-aa``.
+The scaled figure of section 10.4 holds only if every current of a level rises
+from the workload to the peak by the level's power ratio. The next table gives
+each level's power by group at the typical corner: the sign-off's at the
+workload's activity (``signoff-part-j`` and ``signoff-eco-c``), the same times
+the power ratio, and the peak window's (``func-ir``), on ``part-l7-o`` and the
+ECO top, from ``make eco-ir-groups`` (``scripts/ir_groups``) on the build of
+the release run.
 
 ======== =========== ============= =========== =========
 level    group       workload (mW) scaled (mW) peak (mW)
 ======== =========== ============= =========== =========
-tse_part clock trees 5.82          9.28        6.43
-tse_part registers   8.16          13.02       14.64
-tse_part logic       1.00          1.59        11.27
-tse_part SRAMs       14.07         22.44       14.00
-tse_part total       29.04         46.34       46.34
-tse_top  partitions  116.17        184.11      185.35
-tse_top  clock trees 2.45          3.88        2.84
-tse_top  registers   3.05          4.83        4.93
-tse_top  logic       0.75          1.19        6.32
-tse_top  SRAMs       9.23          14.63       9.20
-tse_top  total       131.65        208.64      208.64
+tse_part SRAMs       14.07         24.01       14.00
+tse_part clock trees 5.82          9.93        6.43
+tse_part registers   8.16          13.93       15.54
+tse_part logic       1.00          1.70        13.60
+tse_part total       29.04         49.56       49.56
+tse_top  partitions  116.17        195.11      198.25
+tse_top  clock trees 2.44          4.10        2.83
+tse_top  registers   3.04          5.11        4.83
+tse_top  logic       0.66          1.11        5.82
+tse_top  SRAMs       9.23          15.50       9.20
+tse_top  total       131.54        220.93      220.93
 ======== =========== ============= =========== =========
 
-Leakage is counted within the groups, 0.11 mW of the partition's workload
-power and 0.09 mW of its peak. The SRAMs draw the full-rate figures of
+Leakage is counted within the groups. The SRAMs draw the full-rate figures of
 section 10.1 in both runs, since the sign-off enters them from the limits
 whatever the activity. The clock trees run at 1.5 GHz through the whole
-workload run, BIST and model loading included, so their power changes
-little with the events. In the partition 452 of the 559 clock tree cells,
-with 5.75 of its 5.82 mW, draw within 5% of the same power in both runs. In
-the partition the scaling adds 8.4 mW of SRAM and 2.9 mW of clock power
-that the peak does not draw, and leaves out 9.7 mW of logic and 1.6 mW of
-registers that it does.
+workload run, BIST and model loading included, so their power changes little
+with the events: 5.82 mW at the workload's activity and 6.43 mW at the peak in
+the partition. In the partition the scaling adds 10.0 mW of SRAM and 3.5 mW of
+clock power that the peak does not draw, and leaves out 11.9 mW of logic and
+1.6 mW of registers that it does.
 
 Where these currents flow decides the drop. The partition's worst VDD point
-lies at the same cell at both powers, ``sram_clock_buffer6639`` at
-(70.96, 182.25) um, in a cluster of three SRAM clock buffers and a leaf
-clock buffer (BUFx12f) within 1 um of each other. The four draw 156 uA at
-the workload's activity and 157 uA at the peak, and scaling makes them
-249 uA. The worst VSS point, ``sram_clock_buffer6617`` at (9.13, 144.18) um,
-lies in a like cluster at the west edge. The partition's grid was solved
-with the currents of each group alone, with the model of ``func-ir``, which
-gives the sign-off's 2.02 mV and 1.83 mV at the workload's power (run record
-"Peak IR drop by current group"). The next table gives each group's drop at
-the two points.
+lies at the same cell at both powers, ``sram_clock_buffer6639`` at (70.96,
+182.25) um, in a cluster of three SRAM clock buffers and a leaf clock buffer
+(BUFx12f) within 1 um of each other. The worst VSS point,
+``sram_clock_buffer6617`` at (9.13, 144.18) um, lies in a like cluster at the
+west edge. The partition's grid was solved with the currents of each group
+alone, with the model of ``func-ir``; with all groups the solution gives
+``func-ir``'s drops at the peak, and the groups' drops add up to the whole at
+each point. The next table gives each group's drop at the two points.
 
 ===== =========== ============= =========== =========
 rail  group       workload (mV) scaled (mV) peak (mV)
 ===== =========== ============= =========== =========
-VDD   clock trees 1.964         3.134       1.970
-VDD   registers   0.049         0.078       0.087
-VDD   logic       0.004         0.006       0.032
+VDD   clock trees 1.964         3.352       1.969
+VDD   registers   0.049         0.084       0.087
+VDD   logic       0.004         0.007       0.033
 VDD   SRAMs       0.000         0.000       0.000
-VDD   total       2.017         3.218       2.088
-VSS   clock trees 1.702         2.716       1.709
-VSS   registers   0.083         0.132       0.137
-VSS   logic       0.018         0.029       0.152
-VSS   SRAMs       0.024         0.038       0.024
-VSS   total       1.827         2.915       2.022
+VDD   total       2.017         3.442       2.090
+VSS   clock trees 1.702         2.905       1.709
+VSS   registers   0.083         0.142       0.154
+VSS   logic       0.018         0.031       0.152
+VSS   SRAMs       0.024         0.041       0.024
+VSS   total       1.827         3.118       2.039
 ===== =========== ============= =========== =========
 
-The totals are 0.288%, 0.460% and 0.298% of 0.7 V on VDD, and 0.261%,
-0.416% and 0.289% on VSS. Clock current makes 97% of the VDD drop at the
-workload's power and 94% at the peak, so the scaled 0.460% asks 60% more
-current of clock buffers that run at a fixed frequency. Scaling only the
-registers and logic, with the clock trees and SRAMs as signed off, gives
-0.293% on VDD and 0.277% on VSS, close to the peak analysis.
+The totals are 0.288%, 0.492% and 0.299% of 0.7 V on VDD, and 0.261%, 0.445%
+and 0.291% on VSS. Clock current makes 97% of the VDD drop at the workload's
+power and 94% at the peak, so the scaled 0.492% asks 71% more current of clock
+buffers that run at a fixed frequency.
 
-The top's worst VDD point lies at ``u_part1``'s supply pins near the middle
-of the die, (197.88, 135.36) um, at both powers. The partitions' currents
-rule there and rise with the partition's power, so the drop rises 1.552
-times for a power ratio of 1.585, and the scaled 1.830% lies close to the
-simulated 1.792%. The top's worst VSS point at the workload's power lies at
-the leaf clock buffer ``clkbuf_leaf_40__05097_`` at (489.78, 219.24) um in
-the east column. Its drop rises from 6.58 to 7.16 mV at the peak, where
-scaling makes it 10.43 mV (1.490%), and the worst point at the peak moves
-to ``u_part1`` at 7.28 mV (1.040%).
+The top's worst VDD point lies at ``u_part1``'s supply pins near the middle of
+the die, (197.88, 135.36) um, at both powers. The partitions' currents rule
+there and rise with the partition's power, so the drop rises 1.659 times for a
+power ratio of 1.680, and the scaled 1.939% lies close to the simulated
+1.916%. The top's worst VSS point lies at ``u_part1``'s pins too, (197.88,
+134.97) um, at both powers; its drop rises 1.571 times, and the scaled 1.186%
+lies 7% above the simulated 1.110%.
 
-The scaled figure thus overstates the partition's drop by 54% and the
-top's VSS drop by 43%, and the target is judged on the simulated peak. No
-window of BIST or model loading was simulated on its own. At the worst
-points the clock buffers draw the same in the workload's average as in the
-peak window.
-
-The figures of this section come from ``part-l7-n`` and ``top-aa``. On the
-layouts of release 1.2, ``part-l7-o`` and ``top-ae``, ``ir-budget`` in the
-release run finds the partition's worst points at the same two cells with
-the same drops, rising 1.035 (VDD) and 1.108 (VSS) times for a power ratio
-of 1.596, and the top's worst points at ``u_part1``'s supply pins at both
-powers on both rails, rising 1.553 (VDD) and 1.471 (VSS) times for a power
-ratio of 1.581.
+The scaled figure thus overstates the partition's VDD drop by 65%, and the
+target is judged on the simulated peak. No window of BIST or model loading was
+simulated on its own. At the worst points the clock buffers draw about the
+same in the workload's average as in the peak window.
 
 10.7 Cross-checks
 -----------------

@@ -77,3 +77,6 @@ signoff-eco-a,signoff,0.00,,5.86,,0,3053.3,c784585
 signoff-part-i,signoff,19.44,,11.01,,0,8464.4,bc1d5a4
 signoff-top-g,signoff,0.00,,5.86,,0,3053.0,bc1d5a4
 signoff-eco-b,signoff,0.00,,5.86,,0,3053.3,bc1d5a4
+signoff-part-j,signoff,19.44,,11.01,,0,8464.4,75dae67
+signoff-top-h,signoff,0.00,,5.86,,0,3053.0,75dae67
+signoff-eco-c,signoff,0.00,,5.86,,0,3053.3,75dae67

@@ -187,7 +187,10 @@ patched bench on the patched RTL, 17 s, 1,000 scores checked),
 (a copy with ``u_score.halt_reset`` left without wires fails with "1 nets
 have no wires, first u_score.halt_reset", one with -1.00 ps of hold slack
 with "hold slack -1.00 ps, not listed as pending") and ``eco-early``. The
-longest step was the top's function checks, 2,187 s.
+longest step was the top's function checks, 2,187 s. A second clean
+checkout, of commit 8987d7f, which adds this record and the documents,
+ran ``.ci/run`` from 05:11 to 05:41 on an otherwise idle machine and passed
+all 26 steps, with the same layouts.
 
 7. Not run here
 ===============
